@@ -101,7 +101,7 @@ pdn: $(FLOW)/3_pdn.odb
 
 # Placement, with scan replaced and stitched around global placement
 $(STAMPS)/place.md5: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/dont_use.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
+	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
 
 $(FLOW)/4_gpl.odb $(FLOW)/5_dpl.odb &: $(STAMPS)/place.md5
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl > /dev/null

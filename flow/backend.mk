@@ -13,6 +13,7 @@ BACKEND_OPENROAD = openroad -exit -no_init -threads $(STAGE_THREADS)
 define backend_stage
 	@mkdir -p $(LOGS) $(REPORTS) $(FLOW)/scripts
 	cp $(1) $(FLOW)/scripts/$(2).tcl
+	cp flow/sram_buffers.tcl $(FLOW)/scripts/sram_buffers.tcl
 	$(3) $(BACKEND_OPENROAD) -log $(LOGS)/$(2).log $(FLOW)/scripts/$(2).tcl > /dev/null
 	$(call check_log,$(LOGS)/$(2).log)
 endef
@@ -21,7 +22,7 @@ endef
 
 # Clock trees
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
-	$(call stamp,$(FLOW)/5_dpl.odb $(SDC) flow/cts.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))
+	$(call stamp,$(FLOW)/5_dpl.odb $(SDC) flow/cts.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))
 
 $(FLOW)/6_cts.odb: $(STAMPS)/cts.md5
 	$(call backend_stage,flow/cts.tcl,6_cts)

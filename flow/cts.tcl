@@ -237,6 +237,14 @@ clock_tree_synthesis -clk_nets $clock_nets \
     -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# SRAM clock pins get a clkbuf_4 each beside the pin, against the antenna
+# rule (flow/sram_buffers.tcl): a leaf net that runs from a tap to two SRAMs
+# put up to 6 times the allowed met3 on a clock pin in a routed trial.
+source [file join [file dirname [info script]] sram_buffers.tcl]
+set sram_clock_buffers [avts_sram_buffers clock sky130_fd_sc_hd__clkbuf_4 sram_clock_]
+set_dont_touch [get_nets [lmap inst $sram_clock_buffers {format %s_net [$inst getName]}]]
+puts "SRAM clock buffers: [llength $sram_clock_buffers]"
+
 # Branch balance
 # The tree builder balances each listed net on its own, so the core_clk
 # taps differ by the depth of their leaves, and a gated branch lands a gate

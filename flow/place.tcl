@@ -162,6 +162,14 @@ foreach port [get_ports {scan_en scan_out*}] {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 global_connect
+
+# SRAM input buffers, one beside each driven input pin, against the antenna
+# rule (flow/sram_buffers.tcl). Their output nets are held, so that no
+# repair adds wire between buffer and pin.
+source $scripts/sram_buffers.tcl
+set sram_buffers [avts_sram_buffers data sky130_fd_sc_hd__buf_2 sram_input_]
+set_dont_touch [get_nets [lmap inst $sram_buffers {format %s_net [$inst getName]}]]
+puts "SRAM input buffers: [llength $sram_buffers]"
 write_db $flow/4_gpl.odb
 
 proc clock_slack {group delay} {
@@ -180,7 +188,11 @@ foreach group $path_groups {
 }
 
 # Electrical repair at ss
-repair_design -verbose
+# Wires are held to 300 um, for the antenna rule more than for slew: with
+# the driver's diffusion a gate of 0.16 to 0.25 um2 allows about 260 to
+# 440 um of met3 or 180 to 290 um of met4 in one net, and on this die a
+# diode raises that by only about 6 % (one routed trial had 206 such nets).
+repair_design -max_wire_length 300 -verbose
 set_case_analysis 0 [get_ports test_mode]
 
 # Setup repair at ss

@@ -72,6 +72,7 @@ detailed_placement
 route_or_stop -end_incremental -congestion_report_file $flow/reports/7_grt_congestion.rpt
 
 # Antennas
+set antennas_before [check_antennas]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
@@ -159,7 +160,7 @@ proc marker_count {file} {
 set global_antennas [check_antennas]
 set report [open $flow/reports/7_grt.txt w]
 puts $report "congested routing cells  [marker_count $flow/reports/7_grt_congestion.rpt]"
-puts $report "antenna violations       $global_antennas nets (on global routes)"
+puts $report "antenna violations       $antennas_before nets before repair, $global_antennas after (on global routes)"
 puts $report [format "cell area                %.0f um2, no taps" [cell_area]]
 puts $report ""
 puts $report "worst slack, global route parasitics, ns"
@@ -197,7 +198,7 @@ detailed_route \
 # Antennas left by detailed routing
 # Each round of diodes costs another detailed route, so at most three.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route \
         -output_drc $flow/reports/8_drt_drc.rpt -verbose 1
 }
