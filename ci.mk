@@ -83,7 +83,7 @@ SIGNOFF_SPEF := build/signoff/avts/parasitics
 signoff: finish views
 	@status=0; \
 	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in latency xcheck scan-flush check-floorplan check-supplies timing_reports; do \
+	for check in latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault; do \
 	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/final.odb REPORT_DB=$(abspath $(FLOW))/final.odb \
 	        REPORT_SPEF_SS=$(abspath $(SIGNOFF_SPEF))/ss_100C_1v60.spef \
 	        REPORT_SPEF_FF=$(abspath $(SIGNOFF_SPEF))/ff_n40C_1v95.spef \

@@ -20,6 +20,10 @@ endef
 
 .PHONY: cts route finish views eco
 
+# A stage that fails late keeps the databases it wrote, so that a crash in
+# its reports doesn't throw away hours of routing.
+.PRECIOUS: $(FLOW)/6_cts.odb $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds
+
 # Clock trees
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
 	$(call stamp,$(FLOW)/5_dpl.odb $(SDC) flow/cts.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))

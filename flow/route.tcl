@@ -202,9 +202,9 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     detailed_route \
         -output_drc $flow/reports/8_drt_drc.rpt -verbose 1
 }
+write_db $flow/8_drt.odb
 set_thread_count $::env(STAGE_THREADS)
 global_connect
-
 write_db $flow/8_drt.odb
 
 # Report

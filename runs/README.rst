@@ -85,9 +85,19 @@ records below the table give the cause and the fix.
      - not run
      - 380,849
      - `place3.rst`_
+   * - route3
+     - detailed route, 0 markers and 0 antenna nets, database lost in a crash after the router
+     - +1.408 (core_clk), global route
+     - not recorded
+     - 0.103 (ff)
+     - 0
+     - 0 (router)
+     - 448,586
+     - `route3.rst`_
 
 .. _sizing.rst: sizing.rst
 .. _place3.rst: place3.rst
+.. _route3.rst: route3.rst
 .. _route2.rst: route2.rst
 .. _route1.rst: route1.rst
 .. _place2.rst: place2.rst

@@ -162,7 +162,9 @@ foreach clock [all_clocks] {
     }
     lassign [slew_limit $name] max_slew slew_source
     set over {}
-    if {$max_slew ne ""} {
+    if {$max_slew eq ""} {
+        lappend result "no slew limit"
+    } else {
         foreach entry [lsort -real -index 0 -decreasing $slews] {
             if {[lindex $entry 0] > $max_slew} {
                 lappend over $entry
@@ -189,6 +191,20 @@ foreach clock [all_clocks] {
     }
 }
 
+# Every clock with a limit must be in the SDC
+set sdc_clocks [lmap clock [all_clocks] {get_name $clock}]
+set absent {}
+foreach name [dict keys $limits] {
+    if {$name ni $sdc_clocks} {
+        lappend absent $name
+        say "FAIL  $name has limits but no clock in the SDC"
+    }
+}
+if {[llength $absent] > 0} {
+    incr failures [llength $absent]
+    say
+}
+
 # Table
 proc limit_text {value} {
     if {$value eq ""} {
@@ -208,7 +224,7 @@ foreach row $clock_rows {
 say
 set slew_sources [lsort -unique [lmap {name limit source} $transition_limits {string cat "$source $limit ns"}]]
 if {[llength $slew_sources] == 0} {
-    say "slew: the SDC sets no max transition, so clock slew is reported only"
+    say "slew limit from the SDC: none, so every clock fails its slew check"
 } else {
     say "slew limit from the SDC: [join $slew_sources {, }]"
 }

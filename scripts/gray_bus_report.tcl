@@ -22,6 +22,13 @@ set buses {
     count_gray      48 usb_clk   core_clk {count_gray[*]}       {u_stamp/u_gray_sync/stage1[*}
 }
 
+# Entries added for a trial or the fault run, in the same six fields
+set extra_buses [report_env GRAY_EXTRA_BUSES]
+if {[llength $extra_buses] % 6 != 0} {
+    error "GRAY_EXTRA_BUSES needs six fields per bus, got [llength $extra_buses]: $extra_buses"
+}
+lappend buses {*}$extra_buses
+
 set failures 0
 proc fail {message} {
     incr ::failures

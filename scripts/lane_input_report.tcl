@@ -24,7 +24,7 @@ proc port_slack {port corner side} {
     }
     set end [lindex $ends 0]
     return [list [get_property $end slack] [get_full_name [get_property $end endpoint]] \
-        [get_name [get_property $end endpoint_clock]]]
+        [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]]]
 }
 
 set rows {}
@@ -46,7 +46,11 @@ foreach corner $corners {
                     fail "[get_full_name $port] at $corner: no constrained $side path"
                     continue
                 }
-                lassign $found slack endpoint end_clock
+                lassign $found slack endpoint start_clock end_clock
+                if {$start_clock ne $clock} {
+                    fail "[get_full_name $port] at $corner: input delay given against $start_clock, not $clock"
+                    continue
+                }
                 if {$end_clock ne $clock} {
                     fail "[get_full_name $port] at $corner: captured by $end_clock at $endpoint, not $clock"
                     continue
@@ -78,6 +82,9 @@ foreach corner $corners {
     }
 }
 
+if {$failures > 0} {
+    say
+}
 say "worst slack per lane, ns"
 say [format "%-6s %-5s %8s  %-16s %8s  %-16s  %s" corner lane setup port hold port result]
 foreach row $rows {

@@ -86,21 +86,29 @@ proc open_design {corners} {
     set ::clock_tree_built [expr {$direct == 0}]
 
     # Parasitics
-    set spef_missing {}
+    # Both SPEF settings go together, even for a session that times one
+    # corner, so that a half-given pair never falls back to the estimate.
+    set given [lmap corner {ss ff} {expr {[report_env REPORT_SPEF_[string toupper $corner]] ne ""}}]
+    if {[lsort -unique $given] eq {0 1}} {
+        error "SPEF given for one corner only: set REPORT_SPEF_SS and REPORT_SPEF_FF together"
+    }
+    set spef_files {}
     foreach corner $corners {
         set spef [report_env REPORT_SPEF_[string toupper $corner]]
         if {$spef eq ""} {
-            lappend spef_missing $corner
-        } elseif {![file exists $spef]} {
+            continue
+        }
+        if {![file readable $spef]} {
             error "SPEF for $corner not found: $spef"
         }
+        dict set spef_files $corner [file normalize $spef]
     }
-    if {[llength $spef_missing] == 0} {
-        foreach corner $corners {
-            read_spef -corner $corner [report_env REPORT_SPEF_[string toupper $corner]]
+    if {[dict size $spef_files] > 0} {
+        dict for {corner spef} $spef_files {
+            read_corner_spef $corner $spef
         }
-        set parasitics "SPEF per corner ([join [lmap corner $corners {file tail [report_env REPORT_SPEF_[string toupper $corner]]}] {, }])"
-    } elseif {[llength $spef_missing] == [llength $corners]} {
+        set parasitics "SPEF, [join [lmap {corner spef} $spef_files {string cat "$corner " $spef}] {, }]"
+    } else {
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
         # Placement estimates are for trying a script on an early database
         if {[report_env REPORT_ESTIMATE] eq "placement"} {
@@ -115,8 +123,6 @@ proc open_design {corners} {
             estimate_parasitics -global_routing
             set parasitics "estimated after global routing (platform layer RC at every corner)"
         }
-    } else {
-        error "SPEF given for some corners only, missing for $spef_missing"
     }
 
     read_sdc $sdc
@@ -124,6 +130,94 @@ proc open_design {corners} {
     set tree [expr {$::clock_tree_built ? "propagated clocks" : "no clock tree, ideal clocks"}]
     set libraries [join [lmap corner $corners {string cat "$corner " [corner_name $corner]}] ", "]
     return [list $database $sdc $parasitics $tree $libraries]
+}
+
+# Reads one corner's SPEF and checks that it covers the netlist.
+# A SPEF of another netlist reads without an error, because OpenSTA only warns
+# about each net or pin it cannot find. Any warning therefore fails the read.
+# read_spef is called without -name, because named parasitics are kept apart
+# and the corner would then be timed on pin loads alone.
+proc read_corner_spef {corner spef} {
+    utl::redirectStringBegin
+    set code [catch {read_spef -corner $corner $spef} result]
+    set messages [string trimright [utl::redirectStringEnd] \n]
+    if {$messages ne ""} {
+        puts $messages
+    }
+    if {$code} {
+        error "SPEF for $corner unreadable: $spef: [lindex [split $messages \n] 0] $result"
+    }
+    set warnings [regexp -all -line {^\[(WARNING|ERROR)} $messages]
+    if {$warnings > 0} {
+        error "SPEF for $corner gave $warnings warnings: [lindex [split $messages \n] 0]"
+    }
+
+    # Only a driver with no load may go without parasitics (CTS dummy
+    # loads, tie cells, unread inputs)
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner -report_unannotated
+    set text [sta::redirect_string_end]
+    set section ""
+    set missing {}
+    foreach line [split [string trimright $text \n] \n] {
+        if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+            set section unannotated
+            set unannotated $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+            set section partial
+            set partial $count
+        } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+            if {[driver_loads $name] > 0} {
+                lappend missing $name
+            }
+        } elseif {$section ne "partial" || ![regexp {^  ?\S+$} $line]} {
+            error "SPEF for $corner: unparsed line in the annotation report: '$line'"
+        }
+    }
+    if {![info exists unannotated] || ![info exists partial]} {
+        error "SPEF for $corner: no annotation counts in '$text'"
+    }
+    if {$partial > 0 || [llength $missing] > 0} {
+        error "SPEF for $corner leaves nets without parasitics: $partial partly, [llength $missing] loaded nets wholly ([lrange $missing 0 2])"
+    }
+
+    # The corner's timing must see the wire
+    set root [[[ord::get_db_block] findBTerm core_clk] getNet]
+    sta::redirect_string_begin
+    report_net -scene $corner -digits 4 [$root getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0.0} {
+        error "SPEF for $corner: no wire capacitance on [$root getName] at $corner after reading"
+    }
+}
+
+# Load count of the net of a driver pin or input port. OpenSTA finds no net
+# of a port, so ports are looked up in the database.
+proc driver_loads {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return 0
+        }
+        return [llength [concat [get_pins -quiet -of_objects $net -filter direction==input] \
+            [get_ports -quiet -of_objects $net -filter direction==output]]]
+    }
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+        error "unannotated driver $name not found in the netlist"
+    }
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
 }
 
 proc report_header {title setup} {

@@ -27,13 +27,13 @@ placement check passing; routing to GDS and the full `signoff run` are open
 | Setup at ss, placed, shift | within about 5% | every clock above +19 ns | place3 |
 | Hold, clock tree built | not negative at ss and ff | worst +0.019 ns (ff, global-route estimate) | route1 |
 | Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +5.985 ns, hold +0.397 ns (ff) | cts1 |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.384 ns, 3.395 ns (ss) | route1 |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.384 ns, 3.395 ns (ss) in route1; 0.811 ns, 3.647 ns (ss, global-route estimate) in route3, a miss | route1, route3 |
 | Lane trees | skew 0.5 ns, insertion 3.0 ns | 0.092 ns, 1.529 ns (ss) | route1 |
 | usb_clk, hclk trees | skew 0.6 ns | 0.186 ns, 0.252 ns (ss) | route1 |
-| Gray buses | each bit 6 ns, bits within 2 ns | 1.125 ns, spread 0.443 ns (global-route estimate, not routed parasitics) | cts1 |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.027 ns, spread 0.425 ns (global-route estimate, not routed parasitics) | route3 |
 | Outline | 1.5:1, long side east-west, 46% | 1.493:1, 43.1% with macros (placed) | place3 |
 | Lane capture flops | within 100 um of their pins | 22 um | place3 |
-| Routing | met1 to met4, clean | 0 overflow; detailed route 0 markers, reopened by antenna diodes | route2 |
+| Routing | met1 to met4, clean | 0 overflow, 0 antenna nets at global route; detailed route 0 markers and 0 antenna nets, database then lost in a crash | route3 |
 | Static IR drop | 2% per rail | not run | |
 | Coverage | 90% of lines and branches | passes | `make test`, function step |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make test`, function step |
