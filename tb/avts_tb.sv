@@ -494,7 +494,9 @@ module avts_tb;
     int frame_pad = 0;
     int line_extra = 0;
     int line_pad = 0;
+    bit lane0_early_guard = 0;
     bit lane1_early_guard = 0;
+    bit shared_early_guard = 0;
     int tx_frame = 0;
     int tx_line = 0;
     int tx_x = 0;
@@ -753,6 +755,13 @@ module avts_tb;
                 q[2] = control_token(1'b0, 1'b0);
                 if (lane1_early_guard && tx_x == line_len - 8)
                     q[1] = GUARD_VIDEO_1;
+                if (lane0_early_guard && tx_x == line_len - 10)
+                    q[0] = GUARD_VIDEO_02;
+                if (shared_early_guard && tx_x == line_len - 4) begin
+                    q[0] = GUARD_VIDEO_02;
+                    q[1] = GUARD_VIDEO_1;
+                    q[2] = GUARD_VIDEO_02;
+                end
             end else if (island_len > 0 && tx_x >= island_x && tx_x < island_x + island_len) begin
                 i = tx_x - island_x;
                 if (i < 8) begin
@@ -817,6 +826,8 @@ module avts_tb;
     int lane_skew [3] = '{0, 0, 0};
     int lane_bit_offset [3] = '{0, 0, 0};
     longint lane_word [3] = '{0, 0, 0};
+    bit lane_forced [3] = '{0, 0, 0};
+    logic [19:0] forced_word [3] = '{20'h0, 20'h0, 20'h0};
     real line_arrival [64][3];
     int lane_next_line [3] = '{0, 0, 0};
 
@@ -871,7 +882,7 @@ module avts_tb;
                 note_capture(lane);
                 #(lane_data_delay[lane]);
                 make_lane_word(lane, lane_word[lane], bits);
-                lane_data[lane] = bits;
+                lane_data[lane] = lane_forced[lane] ? forced_word[lane] : bits;
                 lane_word[lane]++;
             end
         end
@@ -1751,6 +1762,43 @@ module avts_tb;
         expect_irq_clear(IRQ_OVERFLOW | IRQ_LOCK_LOST | IRQ_SKEW, "over lane skews");
     endtask
 
+    // Lane 0 is released with control tokens in the word taken at the last
+    // edge before the release and in the three after it. The synchronizer
+    // releases at the second edge, so the aligner sees three hits and must
+    // stay unaligned. Four token words later on must align it.
+    task automatic check_release_alignment();
+        logic [19:0] tokens;
+        logic [31:0] data;
+
+        tokens = {control_token(1'b0, 1'b0), control_token(1'b0, 1'b0)};
+        forced_word[0] = 20'h0;
+        lane_forced[0] = 1;
+        lane_rst_n[0] = 1'b0;
+        repeat (20) @(posedge lane_clk[0]);
+        forced_word[0] = tokens;
+        @(posedge lane_clk[0]);
+        #(random_real(0.5, 5.0));
+        lane_rst_n[0] = 1'b1;
+        repeat (3) @(posedge lane_clk[0]);
+        forced_word[0] = 20'h0;
+        repeat (30) @(posedge lane_clk[0]);
+        reg_read(REG_STATUS, data);
+        if (data[1])
+            fail("lane 0 aligned on three token words after its release");
+
+        @(posedge lane_clk[0]);
+        forced_word[0] = tokens;
+        repeat (4) @(posedge lane_clk[0]);
+        forced_word[0] = 20'h0;
+        repeat (30) @(posedge lane_clk[0]);
+        reg_read(REG_STATUS, data);
+        if (!data[1])
+            fail("lane 0 not aligned after four token words");
+
+        lane_forced[0] = 0;
+        pulse_lane_reset(0, 16);
+    endtask
+
     task automatic test_lane_reset();
         logic [31:0] inc_before;
         logic [31:0] inc_after;
@@ -1766,6 +1814,7 @@ module avts_tb;
         sof_period = 1250;
         ready_mode = 2;
         start_block();
+        check_release_alignment();
         start_audio(CTRL_AUDIO8, SERVO_RESET, 32'h0100_0000);
         wait_frames(8, 600.0);
         reg_read(REG_ACR_INC, inc_before);
@@ -2933,6 +2982,40 @@ module avts_tb;
         end
         wait_lines(1);
         expect_irq_clear(IRQ_OVERFLOW | IRQ_LOCK_LOST | IRQ_SKEW, "with early lane 1 tags");
+
+        // Now lane 0 leads by four characters. Every lane gets a stray guard
+        // character one word before the real one, and on the line of each
+        // lock lane 0 gets another three words before that. Lane 0 gives up
+        // its own stray, then holds both later tags and must wait at the
+        // first, where the other lanes wait too. Each round holds the lane 0
+        // reset a cycle longer, which moves the real tag through all eight
+        // buffer entries.
+        wait_line_position(600);
+        lane_rst_n = 3'b000;
+        lane1_early_guard = 0;
+        shared_early_guard = 1;
+        repeat (20) @(posedge lane_clk[0]);
+        lane_skew = '{0, 4, 4};
+        #(random_real(0.5, 5.0));
+        syncs = video_syncs;
+        lane_rst_n = 3'b111;
+        wait_lock(syncs, tx_lines_begun, "lock with shared stray tags");
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+
+        for (int i = 0; i < 8; i++) begin
+            while (tx_line >= v_active - 1)
+                @(posedge lane_clk[0]);
+            wait_line_position(300);
+            syncs = video_syncs;
+            lane0_early_guard = 1;
+            pulse_lane_reset(0, 16 + i);
+            wait_lock(syncs, tx_lines_begun, $sformatf("lock %0d with two stray lane 0 tags", i));
+            lane0_early_guard = 0;
+        end
+        wait_lines(1);
+        expect_irq_clear(IRQ_OVERFLOW | IRQ_LOCK_LOST, "with stray lane 0 tags");
+        expect_register(REG_IRQ_STATUS, {24'h0, IRQ_SKEW}, {24'h0, IRQ_SKEW});
+        shared_early_guard = 0;
 
         // VIDEO_EN low holds the video port quiet
         reg_write(REG_CTRL, CTRL_LAYOUT8 | (32'd7 << 8));

@@ -36,7 +36,7 @@ placement check passing; routing to GDS and the full `signoff run` are open
 | Routing | met1 to met4, clean | 0 overflow, 0 antenna nets at global route; detailed route 0 markers and 0 antenna nets, database then lost in a crash | route3 |
 | Static IR drop | 2% per rail | not run | |
 | Coverage | 90% of lines and branches | passes | `make test`, function step |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `make test`, function step |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (helper run of bench, coverage, mutants) | `make test`, function step |
 | Cells | planned about 38,000, limit 76,000 | 43,999 after synthesis (MAC_LANES 2) | synth1 |
 
 ## Tools
