@@ -1804,6 +1804,7 @@ module avts_tb;
         logic [31:0] inc_after;
         logic [31:0] data;
         int syncs;
+        longint line_end;
         real change;
         real ideal;
 
@@ -1852,7 +1853,13 @@ module avts_tb;
             @(posedge lane_clk[1]);
         lane_rst_n[1] = 1'b0;
         lane_bit_offset[1] = 0;
-        while (tx_x < H_TOTAL + line_pad - 8)
+
+        // The release is placed by lane 1's own next word and not by tx_x.
+        // The source runs a word ahead of lane 1 whenever another lane's data
+        // comes before lane 1's edge, which gave a fourth token word and a lock
+        // in the same line for some clock phases.
+        line_end = tx_next - tx_x + H_TOTAL + line_pad;
+        while ((20 * lane_word[1] + lane_offset(1)) / 10 < line_end - 8)
             @(posedge lane_clk[1]);
         #(random_real(0.5, 5.0));
         syncs = video_syncs;
