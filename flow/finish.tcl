@@ -41,7 +41,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name avts_$corner -cell_name avts $views/avts_$corner.lib
     file delete $model_sdc
-    return
+    exit
 }
 
 # Corners and design

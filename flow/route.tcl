@@ -208,20 +208,9 @@ global_connect
 write_db $flow/8_drt.odb
 
 # Report
-set wire 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK RESET}} {
-        set route [$net getWire]
-        if {$route ne "NULL"} {
-            set wire [expr {$wire + [$route getLength]}]
-        }
-    }
-}
-
 set report [open $flow/reports/8_drt.txt w]
 puts $report "router DRC violations    [marker_count $flow/reports/8_drt_drc.rpt]"
 puts $report "antenna violations       [check_antennas] nets"
-puts $report [format "signal wire              %.0f um" [ord::dbu_to_microns $wire]]
 puts $report [format "cell area                %.0f um2, no taps" [cell_area]]
 puts $report ""
 puts $report "worst slack, global route parasitics, ns"
