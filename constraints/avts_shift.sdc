@@ -91,11 +91,10 @@ foreach clock $chain_clocks {
 }
 
 # Asynchronous resets
-set async_resets [get_ports {lane0_rst_n lane1_rst_n lane2_rst_n core_rst_n usb_rst_n}]
-# These resets assert at any time and are released through each domain's own synchronizer
-set_max_delay 6.0 -ignore_clock_latency -from $async_resets
-# Assertion is asynchronous, so there is no hold relation to check
-set_false_path -hold -from $async_resets
+# The tester holds every reset input high while it shifts, since a flop in
+# reset can't shift. With the synchronizers bypassed, each port would
+# otherwise reach every flop of its domain within the 6 ns crossing bound.
+set_case_analysis 1 [get_ports {lane0_rst_n lane1_rst_n lane2_rst_n core_rst_n usb_rst_n}]
 
 # Lane to core
 # Lane 0 write pointer (Gray), its buffer words, aligned and reset flags
@@ -113,8 +112,8 @@ set_false_path -hold -from [get_clocks lane2_clk] -to [get_clocks core_clk]
 
 # Core to lanes
 # The core reset flag is the only signal from core_clk into a lane. With the
-# reset synchronizers bypassed it starts at core_rst_n, which the reset bound
-# above covers, so no core to lane exception is needed here.
+# reset synchronizers bypassed it starts at core_rst_n, which shift holds
+# high, so no core to lane exception is needed here.
 
 # Core and usb
 # Output FIFO write pointer (Gray) and core reset flag into usb_clk

@@ -52,3 +52,8 @@ synchronizers. With ``scan_en`` high, twelve chains shift at 20 MHz: chains 0
 to 2 on the lane clocks, chain 3 on usb_clk, chain 4 on hclk and chains 5 to
 11 on core_clk. Each chain stays in one clock domain, so the tester needs no
 lockup latches between them.
+
+The tester must hold every reset input (``core_rst_n``, ``lane0_rst_n`` to
+``lane2_rst_n``, ``usb_rst_n``) high while it shifts. With the synchronizers
+bypassed a reset reaches every flop of its domain directly, and the shift
+constraints time no path from these ports.

@@ -59,8 +59,11 @@ remove_fillers
 global_route -start_incremental
 
 # Edits
-# Hold endpoints that repair_timing leaves (RSZ-0064) can be named in
-# ECO_HOLD_PINS, and each gets a delay cell of its own.
+# Slew and capacitance first: the global-route estimate under-counted the
+# long nets, and the extracted ones break the limits. Hold endpoints that
+# repair_timing leaves (RSZ-0064) can be named in ECO_HOLD_PINS, and each
+# gets a delay cell of its own.
+repair_design -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0

@@ -27,6 +27,12 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The SRAM Liberty asks for 0.04 ns at the address and mask inputs, which no
+# kit cell drives at any corner. The SDC holds them to 1.5 ns like every pin.
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0[*]", "u_*/u_macro/addr1[*]", "u_*/u_macro/wmask0[*]"]
+reason = "SRAM address and mask inputs: the Liberty's 0.04 ns transition limit is below any sky130hd driver; the SDC's 1.5 ns applies"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
