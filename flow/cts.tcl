@@ -51,6 +51,7 @@ foreach macro $macros {
 set north [lsort -real -index 1 $north]
 set band_y0 [tcl::mathfunc::max {*}[lmap macro $south {lindex $macro 4}]]
 set band_y1 [tcl::mathfunc::min {*}[lmap macro $north {lindex $macro 2}]]
+set north_top [tcl::mathfunc::max {*}[lmap macro $north {lindex $macro 4}]]
 set spine_y [expr {($band_y0 + $band_y1) / 2}]
 
 # Column channels, west to east, from the north row
@@ -126,9 +127,11 @@ foreach side {west trunk east} {
 # the south row. The band holds most registers, so it is cut by x into taps
 # of about 200 sinks, which keeps each leaf tree to three levels.
 # SRAM clock pins get taps of their own, because the tree builder hangs
-# macros straight off the root of a leaf net, ahead of the registers. A
-# clock gate gets a tap one level up, on the trunk, since the gate and its
-# own subtree follow it.
+# macros straight off the root of a leaf net, ahead of the registers.
+# SRAM and clock gate taps stand one level up, on the trunk at the spine,
+# since the macro pins and a gate's subtree come late otherwise. Registers
+# above the north row get taps beside the root. From the spine their nets
+# ran round the SRAMs and came out 0.3 ns later than estimated.
 set strip_west [expr {($channel_west + $channel_trunk) / 2}]
 set strip_east [expr {($channel_trunk + $channel_east) / 2}]
 set groups {}
@@ -140,6 +143,8 @@ foreach sink $sinks {
         set zone sram
     } elseif {[string match *dlclkp* [$master getName]]} {
         set zone gate
+    } elseif {$y > $north_top} {
+        set zone top
     } elseif {$y > $band_y1} {
         set zone north
     } elseif {$y < $band_y0} {
@@ -154,7 +159,7 @@ set band_tap_size 200
 set taps {}
 foreach side {west trunk east} x $channels {
     set members {}
-    foreach zone {north sram gate south} {
+    foreach zone {top north sram gate south} {
         if {[dict exists $groups $side,$zone]} {
             dict set members $zone [dict get $groups $side,$zone]
         }
@@ -169,8 +174,11 @@ foreach side {west trunk east} x $channels {
     }
     dict for {zone group} $members {
         set name core_clk_tap_${side}_$zone
-        if {$zone eq "gate"} {
+        if {$zone in {gate sram}} {
             set net [add_clock_buffer $name $channel_trunk $spine_y $trunk_net]
+        } elseif {$zone eq "top"} {
+            set offset [dict get {west -12 trunk 0 east 12} $side]
+            set net [add_clock_buffer $name [expr {$pin_x + $offset}] [expr {$core_y1 - 8 - $row_height}] $trunk_net]
         } else {
             set net [add_clock_buffer $name $x $spine_y [dict get $spine_nets $side]]
         }
@@ -188,8 +196,13 @@ global_connect
 # Stock roots
 # Each other clock gets a clkbuf_16 at its pin, so that the port drives one
 # short net and a gate can later be hung near the top of its tree.
+# A root above the north row gets a second clkbuf_16 on the port net for
+# the registers of that strip. Reached from the band, the hclk net to the
+# u_coef_a read registers ran round the macro and came 0.3 ns late. It
+# can't hang on the root's net, where the tree builder takes it for a macro.
 set stock_clocks {lane0_clk lane1_clk lane2_clk usb_clk hclk}
 set core_x1 [ord::dbu_to_microns [$core xMax]]
+set top_roots {}
 foreach name $stock_clocks {
     set port [$block findBTerm $name]
     set box [[lindex [$port getBPins] 0] getBBox]
@@ -203,8 +216,20 @@ foreach name $stock_clocks {
         $iterm disconnect
     }
     set root_net [add_clock_buffer ${name}_root $x $y $port_net]
+    set top_net ""
+    if {$y > $north_top} {
+        set top_net [add_clock_buffer ${name}_top [expr {$x - 12}] [expr {$y - $row_height}] $port_net]
+        lappend top_roots ${name}_top_net
+    }
     foreach iterm $loads {
-        $iterm connect $root_net
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set master [[$iterm getInst] getMaster]
+        if {$top_net ne "" && [ord::dbu_to_microns $sink_y] > $north_top \
+                && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+            $iterm connect $top_net
+        } else {
+            $iterm connect $root_net
+        }
     }
 }
 global_connect
@@ -222,6 +247,7 @@ set clock_nets [lmap tap [dict keys $taps] {format %s_net $tap}]
 foreach name $stock_clocks {
     lappend clock_nets ${name}_root_net
 }
+lappend clock_nets {*}$top_roots
 foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -252,8 +278,8 @@ puts "SRAM clock buffers: [llength $sram_clock_buffers]"
 # the stock trees are moved up to their root buffer. Then each core_clk tap
 # and each leaf driver of a stock tree is a branch, and an early branch
 # gets clkbuf_2 stages ahead of it, one at a time, until it is within half
-# a stage of the latest branch of its clock as it was before any were
-# added. Latency is measured at the slow corner.
+# a stage of the latest branch of its clock, as the global route sees them
+# (below). Latency is measured at the slow corner.
 proc is_clock_stage {inst} {
     return [regexp {__(clkbuf|clkinv|buf|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]
 }
@@ -327,7 +353,11 @@ foreach tap [dict keys $taps] {
     dict set branches $input [list core_clk [branch_sinks $input]]
 }
 foreach name $stock_clocks {
-    foreach load [[$block findNet ${name}_root_net] getITerms] {
+    set loads [[$block findNet ${name}_root_net] getITerms]
+    if {[$block findNet ${name}_top_net] ne "NULL"} {
+        lappend loads {*}[[$block findNet ${name}_top_net] getITerms]
+    }
+    foreach load $loads {
         if {[$load isInputSignal]} {
             foreach input [branch_inputs $load] {
                 dict set branches $input [list $name [branch_sinks $input]]
@@ -340,51 +370,162 @@ set delay_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_2]
 set half_stage 0.08
 set balance_count 0
 
-estimate_parasitics -placement
-set latencies [dict map {input branch} $branches {branch_latency [lindex $branch 1]}]
-set targets {}
-dict for {input branch} $branches {
-    set clock [lindex $branch 0]
-    set latency [dict get $latencies $input]
-    if {![dict exists $targets $clock] || [dict get $targets $clock] < $latency} {
-        dict set targets $clock $latency
+# Balance on global-route latencies
+# The placement estimate takes nets straight over the SRAMs, so a net that
+# must go round one came out up to 0.3 ns late after routing, and most
+# others 0.05 to 0.15 ns early. Each branch keeps the offset between its
+# routed and placed latency, and stages are added on the placed latency
+# plus that offset. Two more routes renew the offsets.
+proc route_estimate {} {
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3-met4 0.1
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+proc branch_latencies {branches} {
+    return [dict map {input branch} $branches {branch_latency [lindex $branch 1]}]
+}
+
+proc add_delay_stage {input} {
+    global block delay_buffer balance_count
+    set feed [$input getNet]
+    lassign [[$input getInst] getLocation] x y
+    set delay [odb::dbInst_create $block $delay_buffer clock_balance_$balance_count]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_balance_${balance_count}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $net
+    $input connect $net
+    incr balance_count
+}
+
+# The stage right ahead of a branch input, or "" if there is none
+proc delay_stage_ahead {input} {
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_balance_* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc remove_delay_stage {input} {
+    set stage [delay_stage_ahead $input]
+    set net [$input getNet]
+    set feed [[$stage findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    $input connect $feed
+}
+
+# Stages go in one round at a time, until each branch is within half a
+# stage of its clock's target. The target is the latest branch without a
+# stage, taken anew each round and never given one itself: with a fixed
+# target, the spine sped up as other taps took stages, and the reference
+# branch then took a stage and ended 0.2 to 0.3 ns over the rest. With
+# removal allowed, a late branch loses stages, and no branch moves both ways.
+proc balance_branches {branches offsets references {removal 0}} {
+    global half_stage
+    set ways {}
+    for {set round 1} {$round <= 24} {incr round} {
+        estimate_parasitics -placement
+        set latencies [branch_latencies $branches]
+        set targets [dict map {clock reference} $references {
+            expr {[dict get $latencies $reference] + [dict get $offsets $reference]}
+        }]
+        set added 0
+        set removed 0
+        dict for {input branch} $branches {
+            set latency [expr {[dict get $latencies $input] + [dict get $offsets $input]}]
+            set early [expr {[dict get $targets [lindex $branch 0]] - $latency}]
+            set way [expr {[dict exists $ways $input] ? [dict get $ways $input] : ""}]
+            if {$input in [dict values $references]} {
+                continue
+            }
+            if {$early >= $half_stage && $way ne "down"} {
+                add_delay_stage $input
+                dict set ways $input up
+                incr added
+            } elseif {$removal && -$early >= 1.5 * $half_stage && $way ne "up" \
+                    && [delay_stage_ahead $input] ne ""} {
+                remove_delay_stage $input
+                dict set ways $input down
+                incr removed
+            }
+        }
+        puts "balance round $round: $added stages added, $removed removed, targets [dict map {clock target} $targets {format %.3f $target}]"
+        if {$added + $removed == 0} {
+            break
+        }
+        global_connect
+    }
+    dict for {clock target} $targets {
+        puts [format "balance target %-10s %7.3f ns (placed plus offset)" $clock $target]
     }
 }
 
-dict for {input branch} $branches {
-    puts [format "branch %-10s %-40s %5d sinks %7.3f ns" [lindex $branch 0] \
-        [[$input getInst] getName] [llength [lindex $branch 1]] [dict get $latencies $input]]
-}
-
-for {set round 1} {$round <= 24} {incr round} {
-    set added 0
+# Per clock, the latest branch that has no stage ahead of it
+proc reference_branches {branches routed} {
+    set references {}
     dict for {input branch} $branches {
-        if {[dict get $targets [lindex $branch 0]] - [dict get $latencies $input] < $half_stage} {
+        if {[delay_stage_ahead $input] ne ""} {
             continue
         }
-        set feed [$input getNet]
-        lassign [[$input getInst] getLocation] x y
-        set delay [odb::dbInst_create $block $delay_buffer clock_balance_$balance_count]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_balance_${balance_count}_net]
-        $net setSigType CLOCK
-        $input disconnect
-        [$delay findITerm A] connect $feed
-        [$delay findITerm X] connect $net
-        $input connect $net
-        incr balance_count
-        incr added
+        set clock [lindex $branch 0]
+        if {![dict exists $references $clock]
+                || [dict get $routed $input] > [dict get $routed [dict get $references $clock]]} {
+            dict set references $clock $input
+        }
     }
-    if {$added == 0} {
-        break
-    }
-    global_connect
-    estimate_parasitics -placement
-    set latencies [dict map {input branch} $branches {branch_latency [lindex $branch 1]}]
+    return $references
 }
 
-# Legalise the leaves and the balance stages
+proc print_branches {title branches placed routed} {
+    puts $title
+    dict for {input branch} $branches {
+        puts [format "branch %-10s %-40s %5d sinks placed %7.3f routed %7.3f ns" [lindex $branch 0] \
+            [[$input getInst] getName] [llength [lindex $branch 1]] \
+            [dict get $placed $input] [dict get $routed $input]]
+    }
+}
+
+# The leaves are legalised first, so that the route finds them in place
+detailed_placement
+route_estimate
+set routed [branch_latencies $branches]
+estimate_parasitics -placement
+set placed [branch_latencies $branches]
+print_branches "branches before balance" $branches $placed $routed
+set offsets [dict map {input latency} $routed {expr {$latency - [dict get $placed $input]}}]
+balance_branches $branches $offsets [reference_branches $branches $routed]
+
+# Two more passes, each on a fresh route, which also take stages out of
+# a branch that came out late
+foreach pass {2 3} {
+    detailed_placement
+    route_estimate
+    set routed [branch_latencies $branches]
+    estimate_parasitics -placement
+    set placed [branch_latencies $branches]
+    print_branches "branches before balance pass $pass" $branches $placed $routed
+    set offsets [dict map {input latency} $routed {expr {$latency - [dict get $placed $input]}}]
+    balance_branches $branches $offsets [reference_branches $branches $routed] 1
+}
+
+# The stage's route is for measuring only: any guides it left in the
+# database are dropped, and the routing stage makes its own
+foreach net [$block getNets] {
+    $net clearGuides
+}
+
+# Legalise the balance stages
 estimate_parasitics -placement
 detailed_placement
 set_dont_touch [get_cells [lmap inst $designed {$inst getName}]]
@@ -500,7 +641,8 @@ dict for {tap pins} $taps {
     puts $report [format "%-28s %5d sinks %7.3f ns" $tap [llength $below] [branch_latency $below]]
 }
 puts $report ""
-puts $report "balance stages (clkbuf_2) $balance_count"
+set stages [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_balance_*]]
+puts $report "balance stages (clkbuf_2) $stages"
 close $report
 
 # Picture with the clock cells filled and the rest in outline
