@@ -77,16 +77,18 @@ check-supplies-fault: $(FLOW)/5_dpl.odb
 # Whole flow to GDS and views, then the sign-off and the project's own checks.
 # Every check runs, and the target fails if any of them failed.
 
-# The own reports read the routed parasitics that the sign-off run extracts
-SIGNOFF_SPEF := build/signoff/avts/parasitics
+# The own reports read the parasitics that finish extracts with the kit's
+# max and min rules. Sign-off's own SPEF names 25 nets (Yosys names with file
+# paths) that the database doesn't match, and the reports fail on that.
+REPORT_SPEF := $(abspath $(VIEWS))
 
 signoff: finish views
 	@status=0; \
 	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault; do \
 	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/final.odb REPORT_DB=$(abspath $(FLOW))/final.odb \
-	        REPORT_SPEF_SS=$(abspath $(SIGNOFF_SPEF))/ss_100C_1v60.spef \
-	        REPORT_SPEF_FF=$(abspath $(SIGNOFF_SPEF))/ff_n40C_1v95.spef \
+	        REPORT_SPEF_SS=$(REPORT_SPEF)/avts_slow.spef \
+	        REPORT_SPEF_FF=$(REPORT_SPEF)/avts_fast.spef \
 	        || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

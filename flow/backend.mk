@@ -22,7 +22,7 @@ endef
 
 # A stage that fails late keeps the databases it wrote, so that a crash in
 # its reports doesn't throw away hours of routing.
-.PRECIOUS: $(FLOW)/6_cts.odb $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds
+.PRECIOUS: $(FLOW)/6_cts.odb $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb $(FLOW)/9_eco.odb $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds
 
 # Clock trees
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
@@ -42,9 +42,18 @@ $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb &: $(STAMPS)/route.md5
 
 route: $(FLOW)/8_drt.odb
 
+# ECO round on the routed database
+$(STAMPS)/eco.md5: $(FLOW)/8_drt.odb FORCE
+	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/eco.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
+	$(call backend_stage,flow/eco.tcl,9_eco)
+
+eco: $(FLOW)/9_eco.odb
+
 # Fill, final database, GDS, abstract, netlist, parasitics
-$(STAMPS)/finish.md5: $(FLOW)/8_drt.odb FORCE
-	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/finish.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))
+$(STAMPS)/finish.md5: $(FLOW)/9_eco.odb FORCE
+	$(call stamp,$(FLOW)/9_eco.odb $(SDC) flow/finish.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds &: $(STAMPS)/finish.md5
 	$(call backend_stage,flow/finish.tcl,final)
@@ -60,9 +69,3 @@ $(VIEWS)/avts_fast.lib: $(FLOW)/final.odb flow/finish.tcl $(VIEWS)/avts_slow.lib
 
 views: $(VIEWS)/avts_slow.lib $(VIEWS)/avts_fast.lib
 
-# One ECO round on the final database, run by hand while it still misses.
-# The finish runs again from its result, so final.* and the views follow.
-eco: $(FLOW)/final.odb
-	$(call backend_stage,flow/eco.tcl,9_eco)
-	$(call backend_stage,flow/finish.tcl,final_eco,FINISH_FROM=$(abspath $(FLOW))/9_eco.odb)
-	$(MAKE) --no-print-directory views

@@ -1,4 +1,4 @@
-# avts ECO round on the finished block: repair the last timing misses and reroute what moved
+# avts ECO round on the routed block: repair the last slew, load and timing misses and reroute what moved
 
 set_thread_count $::env(STAGE_THREADS)
 
@@ -15,7 +15,7 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
     read_liberty -corner slow $views/${sram}_TT_1p8V_25C.lib
     read_liberty -corner fast $views/${sram}_TT_1p8V_25C.lib
 }
-read_db $flow/final.odb
+read_db $flow/8_drt.odb
 set ::clock_tree_built 1
 read_sdc $::env(AVTS_SDC)
 # The scan enable is left free, so that shift paths get hold repair too
@@ -24,13 +24,15 @@ source $platform/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Extracted parasitics, from sign-off if it has run, else from finish
-set spef_dir $views
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    set spef_dir $::env(ECO_SPEF_DIR)
+# Extracted parasitics, with the kit's max rules for slow and min for fast
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} rules {max min} {
+    extract_parasitics -ext_model_file $rcx_rules/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow/9_eco_$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef_dir/avts_$corner.spef
+    read_spef -corner $corner $flow/9_eco_$corner.spef
 }
 
 set block [ord::get_db_block]
@@ -55,7 +57,6 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
 global_route -start_incremental
 
 # Edits
@@ -63,7 +64,7 @@ global_route -start_incremental
 # long nets, and the extracted ones break the limits. Hold endpoints that
 # repair_timing leaves (RSZ-0064) can be named in ECO_HOLD_PINS, and each
 # gets a delay cell of its own.
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 15 -verbose
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
@@ -128,8 +129,6 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
 }
 set_thread_count $::env(STAGE_THREADS)
 
-# Fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 
 write_db $flow/9_eco.odb

@@ -52,12 +52,7 @@ dict for {corner library} $libraries {
         read_liberty -corner $corner $views/${sram}_TT_1p8V_25C.lib
     }
 }
-# An ECO round hands its own database in through FINISH_FROM
-set routed $flow/8_drt.odb
-if {[info exists ::env(FINISH_FROM)]} {
-    set routed $::env(FINISH_FROM)
-}
-read_db $routed
+read_db $flow/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(AVTS_SDC)
 source $platform/setRC.tcl
