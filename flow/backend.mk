@@ -52,8 +52,14 @@ $(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
 eco: $(FLOW)/9_eco.odb
 
 # Fill, final database, GDS, abstract, netlist, parasitics
-$(STAMPS)/finish.md5: $(FLOW)/9_eco.odb FORCE
-	$(call stamp,$(FLOW)/9_eco.odb $(SDC) flow/finish.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS))
+# ECO=1 finishes the ECO round's database in place of the routed one. It
+# stays off until a whole sign-off run has been made with it.
+ECO ?= 0
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(FLOW)/9_eco.odb,$(FLOW)/8_drt.odb)
+export AVTS_FINISH_INPUT := $(abspath $(FINISH_INPUT))
+
+$(STAMPS)/finish.md5: $(FINISH_INPUT) FORCE
+	$(call stamp,$(FINISH_INPUT) $(SDC) flow/finish.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ECO=$(ECO))
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds &: $(STAMPS)/finish.md5
 	$(call backend_stage,flow/finish.tcl,final)

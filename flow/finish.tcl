@@ -52,7 +52,7 @@ dict for {corner library} $libraries {
         read_liberty -corner $corner $views/${sram}_TT_1p8V_25C.lib
     }
 }
-read_db $flow/9_eco.odb
+read_db $::env(AVTS_FINISH_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(AVTS_SDC)
 source $platform/setRC.tcl

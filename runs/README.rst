@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at commit ``0e34dd1``: every run from route4 on is of that
+RTL, and a later RTL change names in its commit the report, review or
+failing test that calls for it.
+
 Each row is a run of the flow that decided something. Slack is the worst at
 ss_100C_1v60 with the global-route parasitic estimate unless the record says
 otherwise; hold is the worst hold slack of any clock at the corner named. The
