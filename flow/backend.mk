@@ -1,6 +1,6 @@
 # avts back end: clock trees, routing, finish and views. Included by the Makefile.
 
-STAGE_THREADS ?= 4
+STAGE_THREADS ?= 6
 ROUTE_THREADS ?= 8
 export STAGE_THREADS ROUTE_THREADS
 
@@ -44,9 +44,10 @@ route: $(FLOW)/8_drt.odb
 
 # ECO round on the routed database
 $(STAMPS)/eco.md5: $(FLOW)/8_drt.odb FORCE
-	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/eco.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/extract.tcl flow/eco.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
+	$(call backend_stage,flow/extract.tcl,8_extract)
 	$(call backend_stage,flow/eco.tcl,9_eco)
 
 eco: $(FLOW)/9_eco.odb

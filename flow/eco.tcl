@@ -24,15 +24,12 @@ source $platform/setRC.tcl
 set_dont_use {*probe_p_8 *probec_p_8 *lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Extracted parasitics, with the kit's max rules for slow and min for fast
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach corner {slow fast} rules {max min} {
-    extract_parasitics -ext_model_file $rcx_rules/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow/9_eco_$corner.spef
-}
+# Extracted parasitics
+# They come from a session of their own (flow/extract.tcl): after an
+# extraction in this session, the router stopped on non-orthogonal wires
+# (DRT-1010) of nets the ECO had not touched.
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow/9_eco_$corner.spef
+    read_spef -corner $corner $flow/8_drt_$corner.spef
 }
 
 set block [ord::get_db_block]

@@ -1,9 +1,11 @@
-# Worst setup and hold slack per clock in one mode, at ss, on a placed or routed database.
-# Environment: SLACK_DB (database), SLACK_SDC (mode's SDC), SLACK_PARASITICS (placement or global_route)
+# Worst setup and hold slack per clock in one mode and corner, on a placed or routed database.
+# Environment: SLACK_DB (database), SLACK_SDC (mode's SDC), SLACK_PARASITICS (placement, global_route or a SPEF file), SLACK_CORNER (ss or ff)
 
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_db $::env(SLACK_DB)
-read_liberty $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner [expr {[info exists ::env(SLACK_CORNER)] ? $::env(SLACK_CORNER) : "ss"}]
+set corner_name [dict get {ss ss_100C_1v60 ff ff_n40C_1v95} $corner]
+read_liberty $cell_lib/sky130_fd_sc_hd__$corner_name.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty [file dirname $::env(SLACK_DB)]/views/${sram}_TT_1p8V_25C.lib
 }
@@ -14,7 +16,9 @@ read_sdc $::env(SLACK_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set parasitics [expr {[info exists ::env(SLACK_PARASITICS)] ? $::env(SLACK_PARASITICS) : "placement"}]
-if {$parasitics eq "global_route"} {
+if {[file isfile $parasitics]} {
+    read_spef $parasitics
+} elseif {$parasitics eq "global_route"} {
     global_route
     estimate_parasitics -global_routing
 } else {
@@ -23,7 +27,7 @@ if {$parasitics eq "global_route"} {
 
 puts "database   $::env(SLACK_DB)"
 puts "sdc        $::env(SLACK_SDC)"
-puts "parasitics $parasitics estimate, ss_100C_1v60"
+puts "parasitics $parasitics, $corner_name"
 puts [format "%-10s %8s %8s" clock setup hold]
 foreach clock [get_clocks *] {
     set name [get_name $clock]
