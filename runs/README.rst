@@ -99,6 +99,37 @@ records below the table give the cause and the fix.
      - 448,586
      - `route3.rst`_
 
+   * - route4
+     - GDS and whole sign-off run (route3 again, cts1 tree)
+     - +0.053 (func, ss), -0.429 (shift reset, ss)
+     - not recorded
+     - 0.087 (ff)
+     - 0
+     - 0 (DRC deck)
+     - 448,764
+     - `route4.rst`_
+   * - cts2
+     - clock tree balanced on global-route latencies
+     - +1.932 (core_clk, ss, placement estimate)
+     - not recorded
+     - 0.100 (ff)
+     - n/a
+     - n/a
+     - 441,268
+     - `cts2.rst`_
+   * - route5
+     - GDS and whole sign-off run of record (SIGNOFF OPEN)
+     - +0.185 (ss, sign-off)
+     - 0
+     - 0.081 (ff, sign-off)
+     - 0
+     - 0 (DRC deck)
+     - 448,489
+     - `route5.rst`_
+
+.. _route5.rst: route5.rst
+.. _cts2.rst: cts2.rst
+.. _route4.rst: route4.rst
 .. _sizing.rst: sizing.rst
 .. _place3.rst: place3.rst
 .. _route3.rst: route3.rst

@@ -8,36 +8,47 @@ data islands passes a jitter FIFO, a regenerated sample clock and a 32-phase,
 64-tap polyphase resampler onto the USB time base, and every video frame and
 audio block is stamped against a 48-bit presentation counter on the USB
 clock. It is one flat level in sky130hd with seven SRAM macros and about
-44,000 cells, timed at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C.
+44,000 cells after synthesis, timed at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 ## Status
 
-Not signed off. The design is placed and clock-tree built with every
-placement check passing; routing to GDS and the full `signoff run` are open
-(see the table and `signoff/pending`). The figures come from commits
-`8f74561` to `a5903a8`; each names the run that gave it, recorded under `runs/`.
+Not signed off. The whole `signoff run` on the routed database of route5
+ends `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, IR drop, routing, antennas,
+slack in both modes at every corner, gatesim, equivalence, crossings and the
+rest), and two are open, `clocks` (clock slew at tt) and `electrical` (slew
+and load at ss), with their figures in `signoff/pending`. The ECO stage that
+repairs the second has not run through yet. The RTL is frozen at `0e34dd1`:
+a later RTL change names in its commit the report, review or failing test
+that calls for it. Each figure below names the run under `runs/` that gave
+it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | bench `workload` |
+| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | route5 sign-off, bench `workload` |
 | Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm | `make latency` |
-| Setup at ss, placed, func | within about 5% of each period | every clock positive: core_clk +0.370 ns, hclk +2.140 ns, others above +2.8 ns (global-route estimate) | place3 |
-| Setup at ss, placed, shift | within about 5% | every clock above +19 ns | place3 |
-| Hold, clock tree built | not negative at ss and ff | worst +0.019 ns (ff, global-route estimate) | route1 |
-| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +5.985 ns, hold +0.397 ns (ff) | cts1 |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.384 ns, 3.395 ns (ss) in route1; 0.811 ns, 3.647 ns (ss, global-route estimate) in route3, a miss | route1, route3 |
-| Lane trees | skew 0.5 ns, insertion 3.0 ns | 0.092 ns, 1.529 ns (ss) | route1 |
-| usb_clk, hclk trees | skew 0.6 ns | 0.186 ns, 0.252 ns (ss) | route1 |
-| Gray buses | each bit 6 ns, bits within 2 ns | 2.027 ns, spread 0.425 ns (global-route estimate, not routed parasitics) | route3 |
-| Outline | 1.5:1, long side east-west, 46% | 1.493:1, 43.1% with macros (placed) | place3 |
-| Lane capture flops | within 100 um of their pins | 22 um | place3 |
-| Routing | met1 to met4, clean | 0 overflow, 0 antenna nets at global route; detailed route 0 markers and 0 antenna nets, database then lost in a crash | route3 |
-| Static IR drop | 2% per rail | not run | |
-| Coverage | 90% of lines and branches | passes | `make test`, function step |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (helper run of bench, coverage, mutants) | `make test`, function step |
-| Cells | planned about 38,000, limit 76,000 | 43,999 after synthesis (MAC_LANES 2) | synth1 |
+| Setup, func and shift | not negative at ss, tt and ff | +0.185 ns (ss); per clock at ss core_clk +1.591, hclk +2.425, usb_clk +2.912, lanes above +3.5 ns | route5 |
+| Hold, func and shift | not negative at ss, tt and ff | +0.081 ns (func, ff), +0.100 ns (shift, ff) | route5 |
+| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +5.870 ns (ss), hold +0.392 ns (ff) | route5 |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.371 ns, 3.009 ns (ss); 0.142 ns, 1.124 ns (ff) | route5 |
+| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.136 ns, 1.559 ns (ss) | route5 |
+| usb_clk, hclk trees | skew 0.6 ns | 0.050 ns, 0.280 ns (ss) | route5 |
+| Clock slew at register pins (sign-off) | 150 ps at tt | 164.4 ps at 11 of 5,543 pins, a miss | route5 |
+| Slew and load (sign-off) | Liberty and 1.5 ns | 78 pins over 1.5 ns and 21 drivers over their load at ss, a miss | route5 |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.023 ns, spread 0.458 ns (ss, extracted) | route5 |
+| Static IR drop | 2% per rail | 0.85 % (15.3 mV) | route5 |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | route5 |
+| Outline | 1.5:1, long side east-west, 46% | 1.493:1, 43.8% with macros (placed) | route5 |
+| Routed standard-cell area | | 448,489 um2 without taps, 504,464 um2 with 44,737 taps | route5 |
+| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | route5 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | route5 sign-off |
+| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 53,242 routed without taps | route5 |
+
+The project's own timing reports (Gray buses, clock trees, lane inputs) read
+the SPEF that finish extracts with the kit's max and min rules. Sign-off's
+own SPEF names 25 nets (Yosys names with source paths) that the database
+does not match, and the reports fail on such a file.
 
 ## Tools
 
@@ -58,9 +69,12 @@ The project needs, on the PATH or at the usual places:
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
 | `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/avts.toml` and the project's own checks. Takes hours. |
 | `make views` | GDS, LEF, Liberty at ss and ff, netlist, SPEF and SDC under `build/flow/views/`. |
+| `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. `ECO=1` makes finish take its result; it stays off until it has a whole sign-off run. |
 
 Stages are redone when the content of their inputs changes. `THREADS`
-(default 8) pins the thread count, so runs repeat.
+(default 8) pins the thread count of synthesis and placement, and
+`STAGE_THREADS` (6) and `ROUTE_THREADS` (8) those of the later stages, so runs
+repeat. The recorded run used these defaults.
 
 ## Layout of the repository
 
