@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn place clean FORCE
+.PHONY: all synth floorplan pdn place place-global clean FORCE
 all: place
 
 # A stamp holds the hashes of a stage's inputs and settings. It is rewritten
@@ -109,6 +109,16 @@ $(FLOW)/4_gpl.odb $(FLOW)/5_dpl.odb &: $(STAMPS)/place.md5
 
 place: $(FLOW)/5_dpl.odb
 
+# Global placement alone, with scan stitched, for CI's checks
+$(STAMPS)/place_global.md5: $(FLOW)/3_pdn.odb FORCE
+	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
+
+$(FLOW)/4_global.odb: $(STAMPS)/place_global.md5
+	AVTS_GLOBAL_DB=$(abspath $@) $(OPENROAD) -log $(LOGS)/4_place_global.log flow/place.tcl > /dev/null
+	$(call check_log,$(LOGS)/4_place_global.log)
+
+place-global: $(FLOW)/4_global.odb
+
 clean:
 	rm -rf $(FLOW)
 
@@ -117,4 +127,5 @@ include tests/checks.mk
 include tests/scan.mk
 include scripts/reports.mk
 include flow/backend.mk
+include flow/views.mk
 include ci.mk

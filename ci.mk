@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 6
 CI_DIR       := build/ci
 
-.PHONY: test ci ci-function ci-layout ci-summary model-test function early check-floorplan check-floorplan-fault check-supplies check-supplies-fault signoff
+.PHONY: test ci ci-function ci-layout ci-summary ci-group-early ci-group-floorplan ci-group-supplies ci-group-scan model-test function early check-floorplan check-floorplan-fault check-supplies check-supplies-fault signoff
 
 # Each step writes PASS or FAIL into its own file, so one failure doesn't hide the rest
 define ci_step
@@ -13,10 +13,14 @@ define ci_step
 	@echo "$$(cat $(CI_DIR)/$(1).result)  $(1)"
 endef
 
-# The RTL checks run beside the flow, each with its own share of the cores
+# The RTL checks run beside the flow, each with its own share of the cores.
+# CI places globally, with scan stitched, and checks that database. The
+# checks then run side by side in four groups.
 CI_FUNCTION := model-test function latency latency-fault xcheck xcheck-fault
-CI_LAYOUT   := place early check-floorplan check-floorplan-fault check-supplies check-supplies-fault \
+CI_CHECKS   := early check-floorplan check-floorplan-fault check-supplies check-supplies-fault \
     scan-flush scan-flush-fault
+CI_LAYOUT   := place-global $(CI_CHECKS)
+CI_PLACED   := $(FLOW)/4_global.odb
 
 test:
 	@rm -rf $(CI_DIR)
@@ -37,8 +41,27 @@ ci: test
 ci-function:
 	$(foreach step,$(CI_FUNCTION),$(call ci_step,$(step))$(newline))
 
+# Without a placed database the checks are not started, and count as failed
 ci-layout:
-	$(foreach step,$(CI_LAYOUT),$(call ci_step,$(step))$(newline))
+	$(call ci_step,place-global)
+	@if grep -q '^PASS' $(CI_DIR)/place-global.result; then \
+	    $(MAKE) --no-print-directory -j4 PLACED_DB=$(CI_PLACED) SCAN_DB=$(CI_PLACED) \
+	        ci-group-early ci-group-floorplan ci-group-supplies ci-group-scan; fi
+
+ci-group-early:
+	$(call ci_step,early)
+
+ci-group-floorplan:
+	$(call ci_step,check-floorplan)
+	$(call ci_step,check-floorplan-fault)
+
+ci-group-supplies:
+	$(call ci_step,check-supplies)
+	$(call ci_step,check-supplies-fault)
+
+ci-group-scan:
+	$(call ci_step,scan-flush)
+	$(call ci_step,scan-flush-fault)
 
 define newline
 
@@ -54,23 +77,28 @@ function:
 	signoff run signoff/avts.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 # Constraints and taps of the placed database in every mode and corner
-early: $(FLOW)/5_dpl.odb
-	signoff run signoff/avts.toml --early $(FLOW)/5_dpl.odb -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
+PLACED_DB ?= $(FLOW)/5_dpl.odb
+
+early: $(PLACED_DB)
+	signoff run signoff/avts.toml --early $(PLACED_DB) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(FLOW)/5_dpl.odb
+check-floorplan: $(PLACED_DB)
 	openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl
 
-check-floorplan-fault: $(FLOW)/5_dpl.odb
+check-floorplan-fault: $(PLACED_DB)
 	AVTS_FLOORPLAN_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.txt || true
 	grep -q '^FAIL  macros .*u_coef_a is R90' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  pins .*ahb_hsel is on the south edge' $(REPORTS)/check_floorplan_fault.txt
+	grep -q '^FAIL  read_registers .*u_coef_a/u_macro/dout1' $(REPORTS)/check_floorplan_fault.txt
+	AVTS_OUTLINE_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_outline_fault.txt || true
+	grep -q '^FAIL  outline .*um2 (at most' $(REPORTS)/check_outline_fault.txt
 
 # Supply pins and grid continuity
-check-supplies: $(FLOW)/5_dpl.odb
+check-supplies: $(PLACED_DB)
 	openroad -exit -no_init -no_splash -db $< scripts/check_supplies.tcl
 
-check-supplies-fault: $(FLOW)/5_dpl.odb
+check-supplies-fault: $(PLACED_DB)
 	AVTS_SUPPLY_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_supplies.tcl > $(REPORTS)/check_supplies_fault.txt 2>&1 || true
 	grep -q '^FAIL  supply pins: 1 of' $(REPORTS)/check_supplies_fault.txt
 

@@ -18,7 +18,7 @@ define backend_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: cts route finish views eco
+.PHONY: cts route finish eco
 
 # A stage that fails late keeps the databases it wrote, so that a crash in
 # its reports doesn't throw away hours of routing.
@@ -66,13 +66,3 @@ $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds &: $(STAMPS)/finish.md5
 	$(call backend_stage,flow/finish.tcl,final)
 
 finish: $(FLOW)/final.gds
-
-# Timing models, one corner a session, slow first
-$(VIEWS)/avts_slow.lib: $(FLOW)/final.odb flow/finish.tcl
-	$(call backend_stage,flow/finish.tcl,view_slow,VIEW_CORNER=slow)
-
-$(VIEWS)/avts_fast.lib: $(FLOW)/final.odb flow/finish.tcl $(VIEWS)/avts_slow.lib
-	$(call backend_stage,flow/finish.tcl,view_fast,VIEW_CORNER=fast)
-
-views: $(VIEWS)/avts_slow.lib $(VIEWS)/avts_fast.lib
-

@@ -20,14 +20,15 @@ link_design avts
 read_sdc $::env(AVTS_SDC)
 
 # Sizes and margins, in um
-# The core is sized for 46% utilization counting the macros. The outer
-# channel lies between each macro row and the core edge, and carries the
-# macro ports that face away from the central band.
-set core_width    2850.0
-set core_height   1900.0
+# The core is sized for 46% utilization counting the macros, at 1.5:1. The
+# outer channel lies between each macro row and the core edge, and carries
+# the macro ports that face away from the central band. The west and east
+# channels share what the four columns leave of the width.
+set core_width    2806.0
+set core_height   1862.0
 set edge_margin   10.0
 set outer_channel 70.0
-set west_channel  70.0
+set west_channel  48.0
 set column_gap    60.0
 set macro_halo    10.0
 

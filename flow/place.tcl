@@ -68,6 +68,45 @@ proc capture_path {port} {
 # flat block with SRAMs it inflated every cell and then overflowed.
 global_placement -timing_driven -density 0.5
 
+# SRAM read registers
+# The SRAM Liberty allows a dout pin only 27.6 fF at tt and ff, where the
+# global placer left some read registers 100 um or more away in the band.
+# Each register is set just outside the macro edge, facing its pin, before
+# the chains are stitched, and legalisation takes it from there.
+set read_registers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [$load getInst]
+            }
+        }
+        set register [lindex $loads 0]
+        if {[llength $loads] != 1 || [$register findITerm CLK] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] does not drive a register alone"
+        }
+        set box [$iterm getBBox]
+        set master [$register getMaster]
+        set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+        if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+            set y [expr {[$macro yMin] - round([ord::microns_to_dbu 2.0]) - [$master getHeight]}]
+        } else {
+            set y [expr {[$macro yMax] + round([ord::microns_to_dbu 2.0])}]
+        }
+        $register setLocation $x $y
+        incr read_registers
+    }
+}
+puts "SRAM read registers set beside their pins: $read_registers"
+
 # Lane front ends
 # Global placement leaves each lane where the pull of its pins balances that
 # of the reader, several hundred um in from the west edge. Each lane and its
@@ -170,6 +209,12 @@ source $scripts/sram_buffers.tcl
 set sram_buffers [avts_sram_buffers data sky130_fd_sc_hd__buf_2 sram_input_]
 set_dont_touch [get_nets [lmap inst $sram_buffers {format %s_net [$inst getName]}]]
 puts "SRAM input buffers: [llength $sram_buffers]"
+
+# CI takes the design from here (make place-global)
+if {[info exists ::env(AVTS_GLOBAL_DB)]} {
+    write_db $::env(AVTS_GLOBAL_DB)
+    exit
+}
 write_db $flow/4_gpl.odb
 
 proc clock_slack {group delay} {

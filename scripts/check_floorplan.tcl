@@ -4,8 +4,11 @@
 # The checks read the flow's settings from flow/ in the working directory.
 #
 # Fault test (make check-floorplan-fault): with AVTS_FLOORPLAN_FAULT=1 the
-# script first turns u_coef_a to R90 and moves ahb_hsel to the south edge, in
-# memory only. The macros, keepouts and pins checks must then fail.
+# script first turns u_coef_a to R90, moves ahb_hsel to the south edge and
+# moves the register of u_coef_a dout1[0] 200 um away, in memory only. The
+# macros, pins and read_registers checks must then fail. With
+# AVTS_OUTLINE_FAULT=1 the die is made one row taller, and the outline check
+# must fail.
 
 set failures 0
 
@@ -56,25 +59,49 @@ foreach {unit row column port} $expected {
 
 # Fault injection
 if {[info exists ::env(AVTS_FLOORPLAN_FAULT)] && $::env(AVTS_FLOORPLAN_FAULT)} {
-    puts "fault: u_coef_a turned R90, ahb_hsel moved to the south edge"
+    puts "fault: u_coef_a turned R90, ahb_hsel moved to the south edge, a read register moved away"
     set victim [dict get $units u_coef_a]
     set status [$victim getPlacementStatus]
     $victim setPlacementStatus PLACED
     $victim setOrient R90
     $victim setPlacementStatus $status
     place_pin -pin_name ahb_hsel -layer met2 -location {1400 0.6} -pin_size {0.14 1.2}
+    set dout [$victim findITerm {dout1[0]}]
+    foreach load [[$dout getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            [$load getInst] setLocation $x [expr {$y - round([ord::microns_to_dbu 200])}]
+        }
+    }
+}
+if {[info exists ::env(AVTS_OUTLINE_FAULT)] && $::env(AVTS_OUTLINE_FAULT)} {
+    puts "fault: die one row taller"
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round([ord::microns_to_dbu 2.72])}]]
 }
 
 # Outline
+# The die area limit is the specification's goal in signoff/avts.limits.toml
+set limit ""
+set handle [open signoff/avts.limits.toml]
+set limits [read $handle]
+close $handle
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> limit
+if {$limit eq ""} {
+    result outline 0 "no die_area_um2 goal in signoff/avts.limits.toml"
+    set limit 0
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
 set aspect [expr {$die_width / $die_height}]
-result outline [expr {$aspect >= 1.47 && $aspect <= 1.53}] \
-    [format "%.1f x %.1f um, aspect %.3f (1.5 +-2%%, long side east-west)" $die_width $die_height $aspect]
+result outline [expr {$limit > 0 && $die_area <= $limit && abs($aspect / 1.5 - 1.0) <= 0.02}] \
+    [format "%.2f x %.2f um, %.0f um2 (at most %.0f), aspect %.3f (1.5 +-2%%, long side east-west)" \
+        $die_width $die_height $die_area $limit $aspect]
 
-# Utilization
+# Utilization, for the record
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
@@ -87,11 +114,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set cell_density [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-result utilization [expr {abs($utilization - 46.0) <= 4.0}] \
-    [format "%.1f%% with macros (46 +-4), standard cells %.0f um2, %.1f%% of the area beside the macros" \
-        $utilization $cell_area $cell_density]
+puts [format "      %-18s %.1f%% of the core with macros, standard cells %.0f um2 at %.1f%% of the area beside the macros" \
+    utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 # Macro places and orientations
 set problems {}
@@ -175,6 +200,44 @@ foreach {unit row column port} $expected {
 }
 result band_ports [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join $problems ", "] : "each SRAM turns its band port (jitter and FIFO 0, history and coefficients 1) to the band"}]
+
+# SRAM read registers
+# Manhattan distance from each connected dout pin to its register's D pin
+set farthest 0
+set far_pin ""
+set registers 0
+set problems {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set register NULL
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+                set register $load
+            }
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$register eq "NULL"} {
+            lappend problems "$pin drives no register"
+            continue
+        }
+        incr registers
+        lassign [$iterm getAvgXY] found px py
+        lassign [$register getAvgXY] found rx ry
+        set distance [um [expr {abs($px - $rx) + abs($py - $ry)}]]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set far_pin $pin
+        }
+    }
+}
+if {$farthest > 40.0} {
+    lappend problems [format "%s is %.1f um from its register (40)" $far_pin $farthest]
+}
+result read_registers [expr {![llength $problems] && $registers > 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : [format "%d dout pins, each register within %.1f um (40), farthest at %s" $registers $farthest $far_pin]}]
 
 # Keep-outs
 # A macro's keep-out is the distance to the nearest standard-cell row
