@@ -464,11 +464,28 @@ addressing are about a third of the block. ``MAC_LANES`` stays 2 unless trial
 synthesis shows another value nearer the 38,000 cells that the requirements
 plan.
 
-The seven macros cover 6 x 683.1 x 416.54 + 479.78 x 397.5 = 1.898 mm2. At
-46% utilization with about 0.59 mm2 of standard cells (synthesis, scan,
-taps, tree and repair) the core is about 5.4 mm2, 2,850 by 1,900 um at 1.5:1.
-The outline is fixed at RTL freeze from the routed cell area of the first
-full pass.
+The seven macros cover 6 x 683.1 x 416.54 + 479.78 x 397.5 = 1.898 mm2. The
+first full pass (route5) routed 0.504 mm2 of standard cells with taps, so
+46% utilization counting the macros needs a core of 5.223 mm2. At 1.5:1
+with a 10.1 um edge that is a core of 2,806.0 x 1,863.2 um (whole sites and
+rows) and a die of 2,826.24 x 1,884.96 um, or 5.327 mm2. The die area limit
+is 5.33 mm2, so one more row would break it.
+
+Across the core the first three columns step by 27 strap pitches of
+27.525 um (743.2 um, a 683.1 um macro and a 60 um gap) and the fourth is
+479.8 um wide, 2,709.3 um in all. That leaves 96.7 um for the west and east
+channels, 48.3 and 48.4 um. Only a few control pins of the first and last
+columns (clk0, csb0, web0 and some address bits on the west side, csb1 and
+some address bits on the east side) open into these channels, so the
+channels were narrowed rather than moving ``u_out_fifo`` into the band,
+where the video output register and the timestamp unit already sit at
+the east edge. Down the core the outer channels stay at 70 um, because
+every macro's far port opens into them, and the central band between the
+macro halos is 867.6 um.
+
+The SRAM Liberty allows a dout pin 27.6 fF at tt and ff. Each dout pin
+drives its read register alone, and every read register is placed within
+40 um of its pin, which keeps the pin well under that load.
 
 Floorplan
 ---------

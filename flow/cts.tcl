@@ -271,6 +271,106 @@ set sram_clock_buffers [avts_sram_buffers clock sky130_fd_sc_hd__clkbuf_4 sram_c
 set_dont_touch [get_nets [lmap inst $sram_clock_buffers {format %s_net [$inst getName]}]]
 puts "SRAM clock buffers: [llength $sram_clock_buffers]"
 
+# Leaf spans
+# The tree builder joined read registers on opposite edges of the band into
+# one leaf (route5: 12 sinks over 685 um under one clkbuf_16 at u_coef_b),
+# and the far ones missed the 150 ps clock slew limit at tt. The sinks of
+# each leaf are split along its long side wherever they lie more than
+# 100 um apart or a group would span 200 um. Every further group gets a
+# copy of the leaf driver beside it, so the depth of the tree is unchanged.
+proc leaf_groups {sinks} {
+    set points {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend points [list $sink $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set gap [ord::microns_to_dbu 100]
+    set span [ord::microns_to_dbu 200]
+    set groups {}
+    set group {}
+    foreach point [lsort -integer -index $axis $points] {
+        set position [lindex $point $axis]
+        if {[llength $group] && ($position - $last > $gap || $position - $first > $span)} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} {
+            set first $position
+        }
+        lappend group $point
+        set last $position
+    }
+    lappend groups $group
+    return $groups
+}
+
+proc place_at_centre {inst group} {
+    global block core site_width row_height
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+    set site [ord::microns_to_dbu $site_width]
+    set row [ord::microns_to_dbu $row_height]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row * $row}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set split_leaves 0
+set leaf_copies 0
+foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_(4|8|16)$} [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[regexp {__(clkbuf|clkinv|buf|inv|dlclkp|sdlclkp)_} [[[$load getInst] getMaster] getName]]
+                && ![string match clkload* [[$load getInst] getName]]} {
+            set leaf 0
+        }
+        lappend sinks $load
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+        continue
+    }
+    set groups [leaf_groups $sinks]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr split_leaves
+    place_at_centre $inst [lindex $groups 0]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$inst getName]_split$index
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $net
+        foreach point $group {
+            set sink [lindex $point 0]
+            $sink disconnect
+            $sink connect $net
+        }
+        place_at_centre $copy $group
+        incr leaf_copies
+    }
+}
+puts "leaves split: $split_leaves, driver copies added: $leaf_copies"
+
 # Branch balance
 # The tree builder balances each listed net on its own, so the core_clk
 # taps differ by the depth of their leaves, and a gated branch lands a gate

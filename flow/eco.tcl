@@ -114,15 +114,52 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $flow/reports/9_eco_congestion.rpt
 
+# A pin beside a changed cell can lose its access point (DRT-1231), on a
+# net that was not touched (route5: u_reader/u_realign_sync/stage2[2]
+# RESET_B). The router stops then. The wires of every net on that cell are
+# destroyed and the route is run again, up to four times.
+proc destroy_cell_wires {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+proc route_with_access_retry {} {
+    global flow block
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1} message]} {
+            return
+        }
+        if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            error "detailed route stopped: $message"
+        }
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "detailed route stopped on $pin, and no cell $name was found: $message"
+        }
+        global_route -start_incremental
+        puts "route attempt $attempt stopped on $pin: [destroy_cell_wires $inst] nets of [$inst getName] unrouted"
+        global_route -end_incremental
+    }
+}
+
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-    -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
+route_with_access_retry
 
 # Rerouted long nets can break the antenna rule again
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route \
-        -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
+    route_with_access_retry
 }
 set_thread_count $::env(STAGE_THREADS)
 

@@ -64,9 +64,14 @@ proc route_or_stop {args} {
 route_or_stop -congestion_report_file $flow/reports/7_grt_congestion.rpt -verbose
 
 # Repair on routed parasitics
+# On route5 this repair left no slew or load miss on the estimate, yet the
+# reroute of the repaired nets and the antenna diodes put 21 drivers up to
+# 42% over their load and 78 pins over the slew limit at ss once extracted.
+# Most were buffers in the outer channels whose nets go round an SRAM to
+# the band. The margins are there to absorb that.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 25 -cap_margin 30
 repair_timing -setup_margin 0.05 -hold_margin 0.1 -verbose
 detailed_placement
 route_or_stop -end_incremental -congestion_report_file $flow/reports/7_grt_congestion.rpt
@@ -162,6 +167,8 @@ set report [open $flow/reports/7_grt.txt w]
 puts $report "congested routing cells  [marker_count $flow/reports/7_grt_congestion.rpt]"
 puts $report "antenna violations       $antennas_before nets before repair, $global_antennas after (on global routes)"
 puts $report [format "cell area                %.0f um2, no taps" [cell_area]]
+puts $report [format "electrical misses        %d slew, %d capacitance (global-route estimate, ss)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts $report ""
 puts $report "worst slack, global route parasitics, ns"
 slack_table $report
@@ -212,6 +219,8 @@ set report [open $flow/reports/8_drt.txt w]
 puts $report "router DRC violations    [marker_count $flow/reports/8_drt_drc.rpt]"
 puts $report "antenna violations       [check_antennas] nets"
 puts $report [format "cell area                %.0f um2, no taps" [cell_area]]
+puts $report [format "electrical misses        %d slew, %d capacitance (global-route estimate, ss)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 puts $report ""
 puts $report "worst slack, global route parasitics, ns"
 slack_table $report
