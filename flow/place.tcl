@@ -74,6 +74,7 @@ global_placement -timing_driven -density 0.5
 # Each register is set just outside the macro edge, facing its pin, before
 # the chains are stitched, and legalisation takes it from there.
 set read_registers 0
+set removed_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -83,13 +84,31 @@ foreach inst [$block getInsts] {
         if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lappend loads [$load getInst]
+        # Timing-driven placement keeps the buffers of its virtual repair,
+        # and one between pin and register has no purpose once they stand
+        # together, so it is taken out.
+        while {1} {
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [$load getInst]
+                }
             }
+            set register [lindex $loads 0]
+            if {[llength $loads] != 1 || ![regexp {__buf_[0-9]+$} [[$register getMaster] getName]]} {
+                break
+            }
+            set buffered [[$register findITerm X] getNet]
+            foreach load [$buffered getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $register
+            odb::dbNet_destroy $buffered
+            incr removed_buffers
         }
-        set register [lindex $loads 0]
         if {[llength $loads] != 1 || [$register findITerm CLK] eq "NULL"} {
             error "[$inst getName]/[[$iterm getMTerm] getName] does not drive a register alone"
         }
@@ -105,7 +124,7 @@ foreach inst [$block getInsts] {
         incr read_registers
     }
 }
-puts "SRAM read registers set beside their pins: $read_registers"
+puts "SRAM read registers set beside their pins: $read_registers, buffers taken out: $removed_buffers"
 
 # Lane front ends
 # Global placement leaves each lane where the pull of its pins balances that
