@@ -46,16 +46,27 @@ route: $(FLOW)/8_drt.odb
 $(STAMPS)/eco.md5: $(FLOW)/8_drt.odb FORCE
 	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/extract.tcl flow/eco.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
 
+# A round that stops on DRT-1231 is run again with the stuck cell listed
+# in 9_eco_unroute.txt, at most four times.
 $(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
 	$(call backend_stage,flow/extract.tcl,8_extract)
-	$(call backend_stage,flow/eco.tcl,9_eco)
+	cp flow/eco.tcl $(FLOW)/scripts/9_eco.tcl
+	rm -f $(FLOW)/9_eco_unroute.txt
+	for attempt in 1 2 3 4; do \
+	    if $(BACKEND_OPENROAD) -log $(LOGS)/9_eco.log $(FLOW)/scripts/9_eco.tcl > $(LOGS)/9_eco.out 2>&1 \
+	        && ! grep -qE '^(\[ERROR|ERROR|Error)' $(LOGS)/9_eco.log; then exit 0; fi; \
+	    pin=$$(grep -ho 'DRT-1231\] Pin [^ ]* does not have access point' $(LOGS)/9_eco.log $(LOGS)/9_eco.out | head -1 | cut -d' ' -f3); \
+	    if [ -z "$$pin" ]; then tail -5 $(LOGS)/9_eco.out; exit 1; fi; \
+	    echo "ECO attempt $$attempt stopped on $$pin"; \
+	    mv $(LOGS)/9_eco.log $(LOGS)/9_eco_attempt$$attempt.log; \
+	    echo "$${pin%/*}" >> $(FLOW)/9_eco_unroute.txt; \
+	done; exit 1
 
 eco: $(FLOW)/9_eco.odb
 
 # Fill, final database, GDS, abstract, netlist, parasitics
-# ECO=1 finishes the ECO round's database in place of the routed one. It
-# stays off until a whole sign-off run has been made with it.
-ECO ?= 0
+# Finish takes the ECO round's database. ECO=0 takes the routed one.
+ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(FLOW)/9_eco.odb,$(FLOW)/8_drt.odb)
 export AVTS_FINISH_INPUT := $(abspath $(FINISH_INPUT))
 

@@ -107,6 +107,31 @@ foreach inst $changed {
         }
     }
 }
+
+# The router can stop on a pin without an access point (DRT-1231) far from
+# any change, on a net that was not touched (route5: RESET_B of
+# u_reader/u_realign_sync/stage2[2], 30 um and more from every changed
+# cell). It aborts the session, so make lists such cells from the log and
+# runs the round again, and the wires of all their nets are destroyed too.
+set unrouted_cells 0
+if {[file exists $flow/9_eco_unroute.txt]} {
+    set channel [open $flow/9_eco_unroute.txt]
+    foreach name [split [string trim [read $channel]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no cell $name to unroute"
+        }
+        incr unrouted_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} && $net ni $touched} {
+                lappend touched $net
+            }
+        }
+    }
+    close $channel
+}
+
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -114,52 +139,13 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $flow/reports/9_eco_congestion.rpt
 
-# A pin beside a changed cell can lose its access point (DRT-1231), on a
-# net that was not touched (route5: u_reader/u_realign_sync/stage2[2]
-# RESET_B). The router stops then. The wires of every net on that cell are
-# destroyed and the route is run again, up to four times.
-proc destroy_cell_wires {inst} {
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
-proc route_with_access_retry {} {
-    global flow block
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1} message]} {
-            return
-        }
-        if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-            error "detailed route stopped: $message"
-        }
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "detailed route stopped on $pin, and no cell $name was found: $message"
-        }
-        global_route -start_incremental
-        puts "route attempt $attempt stopped on $pin: [destroy_cell_wires $inst] nets of [$inst getName] unrouted"
-        global_route -end_incremental
-    }
-}
-
 set_thread_count $::env(ROUTE_THREADS)
-route_with_access_retry
+detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rule again
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    route_with_access_retry
+    detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
 }
 set_thread_count $::env(STAGE_THREADS)
 
@@ -180,6 +166,7 @@ if {[file exists $flow/reports/9_eco_drc.rpt]} {
 set report [open $flow/reports/9_eco.txt w]
 puts $report [format "changed cells     %d" [llength $changed]]
 puts $report [format "rerouted nets     %d" [llength $touched]]
+puts $report [format "unrouted cells    %d (DRT-1231 in earlier attempts)" $unrouted_cells]
 puts $report [format "router DRC        %d" $drc]
 puts $report [format "antennas          %d nets" [check_antennas]]
 puts $report ""
