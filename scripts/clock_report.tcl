@@ -146,6 +146,18 @@ foreach clock [all_clocks] {
         }
     }
 
+    # Slew at the register and macro clock pins, which sign-off holds to
+    # its own limit at tt
+    set sink_slew 0.0
+    set sink_slew_pin ""
+    foreach {pin parity} $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew > $sink_slew} {
+            set sink_slew $slew
+            set sink_slew_pin [get_full_name $pin]
+        }
+    }
+
     # Checks
     set result {}
     if {![dict exists $limits $name]} {
@@ -186,6 +198,7 @@ foreach clock [all_clocks] {
     lappend details "$name earliest $earliest_pin ([format %.3f $earliest])"
     lappend details "$name latest   $latest_pin ([format %.3f $latest])"
     lappend details "$name slowest edge at $worst_pin ([format %.3f $worst_slew])"
+    lappend details "$name slowest clock-pin edge at $sink_slew_pin ([format %.3f $sink_slew])"
     foreach entry [lrange $over 0 4] {
         lappend details "$name over the slew limit: [lindex $entry 1] ([format %.3f [lindex $entry 0]])"
     }
