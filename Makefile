@@ -125,6 +125,7 @@ clean:
 # Own checks, reports, back end and CI
 include tests/checks.mk
 include tests/scan.mk
+include tests/mutants.mk
 include scripts/reports.mk
 include flow/backend.mk
 include flow/views.mk
