@@ -90,9 +90,9 @@ check-floorplan-fault: $(PLACED_DB)
 	AVTS_FLOORPLAN_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_fault.txt || true
 	grep -q '^FAIL  macros .*u_coef_a is R90' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  pins .*ahb_hsel is on the south edge' $(REPORTS)/check_floorplan_fault.txt
-	grep -q '^FAIL  read_registers .*u_coef_a/u_macro/dout1' $(REPORTS)/check_floorplan_fault.txt
 	AVTS_OUTLINE_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_outline_fault.txt || true
 	grep -q '^FAIL  outline .*um2 (at most' $(REPORTS)/check_outline_fault.txt
+	grep -q '^FAIL  read_registers .*u_coef_a/u_macro/dout1\[0\] is 2[0-9][0-9]\.[0-9] um from its register' $(REPORTS)/check_outline_fault.txt
 
 # Supply pins and grid continuity
 check-supplies: $(PLACED_DB)

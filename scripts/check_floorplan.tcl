@@ -4,11 +4,11 @@
 # The checks read the flow's settings from flow/ in the working directory.
 #
 # Fault test (make check-floorplan-fault): with AVTS_FLOORPLAN_FAULT=1 the
-# script first turns u_coef_a to R90, moves ahb_hsel to the south edge and
-# moves the register of u_coef_a dout1[0] 200 um away, in memory only. The
-# macros, pins and read_registers checks must then fail. With
-# AVTS_OUTLINE_FAULT=1 the die is made one row taller, and the outline check
-# must fail.
+# script first turns u_coef_a to R90 and moves ahb_hsel to the south edge,
+# in memory only. The macros, keepouts and pins checks must then fail. With
+# AVTS_OUTLINE_FAULT=1 the die is made one row taller and the register of
+# u_coef_a dout1[0] is moved 200 um away, and the outline and read_registers
+# checks must fail.
 
 set failures 0
 
@@ -59,23 +59,23 @@ foreach {unit row column port} $expected {
 
 # Fault injection
 if {[info exists ::env(AVTS_FLOORPLAN_FAULT)] && $::env(AVTS_FLOORPLAN_FAULT)} {
-    puts "fault: u_coef_a turned R90, ahb_hsel moved to the south edge, a read register moved away"
+    puts "fault: u_coef_a turned R90, ahb_hsel moved to the south edge"
     set victim [dict get $units u_coef_a]
     set status [$victim getPlacementStatus]
     $victim setPlacementStatus PLACED
     $victim setOrient R90
     $victim setPlacementStatus $status
     place_pin -pin_name ahb_hsel -layer met2 -location {1400 0.6} -pin_size {0.14 1.2}
-    set dout [$victim findITerm {dout1[0]}]
+}
+if {[info exists ::env(AVTS_OUTLINE_FAULT)] && $::env(AVTS_OUTLINE_FAULT)} {
+    puts "fault: die one row taller, the register of u_coef_a dout1\[0\] 200 um away"
+    set dout [[dict get $units u_coef_a] findITerm {dout1[0]}]
     foreach load [[$dout getNet] getITerms] {
         if {[$load isInputSignal]} {
             lassign [[$load getInst] getLocation] x y
             [$load getInst] setLocation $x [expr {$y - round([ord::microns_to_dbu 200])}]
         }
     }
-}
-if {[info exists ::env(AVTS_OUTLINE_FAULT)] && $::env(AVTS_OUTLINE_FAULT)} {
-    puts "fault: die one row taller"
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round([ord::microns_to_dbu 2.72])}]]
 }
