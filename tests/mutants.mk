@@ -5,8 +5,8 @@ MUTANT_TIMEOUT ?= 1800
 MUTANT_SCRIPT  := tests/mutants/make_mutant.py
 
 # Proof name, sby file, mutant (none for a proof on the original alone)
-MUTANT_PROOFS := m106:out_fifo:m106 m13_lane:mac_lane:m13 m13_reads:resampler_reads:none
-MUTANT_FAULTS := bad106:out_fifo:bad106 bad13:mac_lane:bad13
+MUTANT_PROOFS := m106:out_fifo:m106 m13_lane:mac_lane:m13 m13_reads:resampler_reads:none m4:resampler:m4
+MUTANT_FAULTS := bad106:out_fifo:bad106 bad13:mac_lane:bad13 bad4:resampler:bad4
 
 proof_field = $(word $(2),$(subst :, ,$(1)))
 
@@ -28,8 +28,8 @@ define sby_run
 	test "$$status" = "$(2)"
 endef
 
-$(MUTANT_BUILD)/stamp-%: $(MUTANT_BUILD)/m13.sv $(MUTANT_BUILD)/m106.sv $(MUTANT_BUILD)/bad13.sv \
-    $(MUTANT_BUILD)/bad106.sv FORCE
+$(MUTANT_BUILD)/stamp-%: $(MUTANT_BUILD)/m4.sv $(MUTANT_BUILD)/m13.sv $(MUTANT_BUILD)/m106.sv \
+    $(MUTANT_BUILD)/bad4.sv $(MUTANT_BUILD)/bad13.sv $(MUTANT_BUILD)/bad106.sv FORCE
 	$(call sby_run,$(filter $*:%,$(MUTANT_PROOFS) $(MUTANT_FAULTS)),$(if $(filter bad%,$*),FAIL,PASS))
 
 mutant-proofs: $(foreach entry,$(MUTANT_PROOFS),$(MUTANT_BUILD)/stamp-$(call proof_field,$(entry),1))

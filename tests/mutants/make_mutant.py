@@ -20,8 +20,32 @@ LAST_ACCUMULATE_EDITS = [
      "    always @(posedge clk)\n        last_accumulate <= last_product;\n\n    // Operand registers\n"),
 ]
 
+# tap without its reset, as a plain flop on the same next value
+def tap_edits(clear):
+    return [
+        ("            running         <= 1'b0;\n            tap             <= 6'd0;\n",
+         "            running         <= 1'b0;\n"),
+        ("            tap             <= 6'd0;\n            base_channel    <= 4'd0;\n            sample_index    <= frame_n;\n",
+         "            base_channel    <= 4'd0;\n            sample_index    <= frame_n;\n"),
+        ("            tap             <= 6'd0;\n            base_channel    <= 4'd0;\n            sample_index    <= pending_n;\n",
+         "            base_channel    <= 4'd0;\n            sample_index    <= pending_n;\n"),
+        ("                tap          <= 6'd0;\n", ""),
+        ("                tap          <= tap + 6'd1;\n", ""),
+        ("    // Pending frame\n",
+         "    always @(posedge core_clk)\n"
+         f"        if ({clear})\n"
+         "            tap <= 6'd0;\n"
+         "        else if (issue & ~frame_done)\n"
+         "            tap <= last_tap ? 6'd0 : tap + 6'd1;\n\n"
+         "    // Pending frame\n"),
+    ]
+
+
 MUTANTS = {
     # Survivors of the sign-off draw
+    "m4": {
+        "rtl/avts_resampler.v": tap_edits("start_now | load_pending"),
+    },
     "m13": {
         "rtl/avts_mac_lane.v": LAST_ACCUMULATE_EDITS,
     },
@@ -37,6 +61,9 @@ MUTANTS = {
             ("        if (last_accumulate)\n            rounded <=",
              "        if (last_product)\n            rounded <="),
         ],
+    },
+    "bad4": {
+        "rtl/avts_resampler.v": tap_edits("(start_now | load_pending) & last_tap"),
     },
     "bad106": {
         "rtl/avts_out_fifo.v": [
