@@ -142,9 +142,12 @@ global_route -end_incremental -congestion_report_file $flow/reports/9_eco_conges
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
 
-# Rerouted long nets can break the antenna rule again
+# Rerouted long nets can break the antenna rule again. On a detailed route
+# the repair takes one iteration, and the margin of the route stage: with 5
+# and 30 on route5 it flagged 42 nets for 1 violation and the reroute of
+# their diodes started at 455 markers.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
 }
 set_thread_count $::env(STAGE_THREADS)
