@@ -41,11 +41,14 @@ ci: test
 ci-function:
 	$(foreach step,$(CI_FUNCTION),$(call ci_step,$(step))$(newline))
 
-# Without a placed database the checks are not started, and count as failed
+# Without a placed database the checks are not started, and count as failed.
+# They read a copy of it, which has no rule, because each group would
+# otherwise check the flow's stamps at the same time and race on them.
 ci-layout:
 	$(call ci_step,place-global)
 	@if grep -q '^PASS' $(CI_DIR)/place-global.result; then \
-	    $(MAKE) --no-print-directory -j4 PLACED_DB=$(CI_PLACED) SCAN_DB=$(CI_PLACED) \
+	    cp $(CI_PLACED) $(CI_DIR)/placed.odb; \
+	    $(MAKE) --no-print-directory -j4 PLACED_DB=$(CI_DIR)/placed.odb SCAN_DB=$(CI_DIR)/placed.odb \
 	        ci-group-early ci-group-floorplan ci-group-supplies ci-group-scan; fi
 
 ci-group-early:
