@@ -65,11 +65,14 @@ The project needs, on the PATH or at the usual places:
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check with its fault run, the latency and four-state simulations and the scan flush. Ends with `N passed, M failed`. |
+| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side `signoff run --early` on that database, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
-| `make signoff` | The whole flow to GDS and the views, then `signoff run signoff/avts.toml` and the project's own checks. Takes hours. |
-| `make views` | GDS, LEF, Liberty at ss and ff, netlist, SPEF and SDC under `build/flow/views/`. |
-| `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. `ECO=1` makes finish take its result; it stays off until it has a whole sign-off run. |
+| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml` and the project's own checks. Takes hours. |
+| `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
+| `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff and the pin order under `build/flow/views/`. |
+| `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files and the pin order into `handoff/`. |
+| `make handoff_reports` | The Gray-bus report on routed parasitics and the video latency report, under `build/handoff/`. |
+| `make mutant-proofs` | SymbiYosys proofs that the surviving mutants cannot change the ports, and `mutant-proofs-fault` on broken mutants. |
 
 Stages are redone when the content of their inputs changes. `THREADS`
 (default 8) pins the thread count of synthesis and placement, and
