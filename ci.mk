@@ -42,12 +42,15 @@ ci-function:
 	$(foreach step,$(CI_FUNCTION),$(call ci_step,$(step))$(newline))
 
 # Without a placed database the checks are not started, and count as failed.
-# They read a copy of it, which has no rule, because each group would
-# otherwise check the flow's stamps at the same time and race on them.
+# They read a legalised copy of it, which has no rule: run side by side, each
+# group would otherwise check the flow's stamps at the same time and race on
+# them. Cells off the rows would also miss the rails in the supply check.
 ci-layout:
 	$(call ci_step,place-global)
 	@if grep -q '^PASS' $(CI_DIR)/place-global.result; then \
-	    cp $(CI_PLACED) $(CI_DIR)/placed.odb; \
+	    LEGALIZE_IN=$(abspath $(CI_PLACED)) LEGALIZE_OUT=$(abspath $(CI_DIR))/placed.odb \
+	        openroad -exit -no_init -no_splash -threads 1 scripts/legalize.tcl > $(CI_DIR)/legalize.log 2>&1 \
+	        || { tail -5 $(CI_DIR)/legalize.log; rm -f $(CI_DIR)/placed.odb; }; \
 	    $(MAKE) --no-print-directory -j4 PLACED_DB=$(CI_DIR)/placed.odb SCAN_DB=$(CI_DIR)/placed.odb \
 	        ci-group-early ci-group-floorplan ci-group-supplies ci-group-scan; fi
 
