@@ -169,25 +169,27 @@ foreach lane {0 1 2} {
     }
     lappend fences $group $core_x0 $y0 $x1 $y1
 
-    # Cells are spread by rank along each axis, so that the strip fills
-    # evenly and legalisation moves them little. The widest flop and one row
-    # are kept clear of the far edges.
+    # Cells are spread by rank, so that the strip fills evenly and
+    # legalisation moves them little: by y into bands of equal count, then
+    # by x within each band. A rank for each axis alone kept the two axes
+    # correlated, and route6's lane2 strip packed full rows along its
+    # diagonal, where the router stalled at 254 markers. The widest flop
+    # and one row are kept clear of the far edges.
     set insts [$group getInsts]
     set count [llength $insts]
     set width [expr {$lane_depth - 15.0}]
     set height [expr {$y1 - $y0 - $row_height}]
-    set new_x {}
-    set rank 0
-    foreach index [lsort -integer -indices [lmap inst $insts {lindex [$inst getLocation] 0}]] {
-        dict set new_x $index [expr {$core_x0 + $width * $rank / $count}]
-        incr rank
-    }
-    set rank 0
-    foreach index [lsort -integer -indices [lmap inst $insts {lindex [$inst getLocation] 1}]] {
-        set x [dict get $new_x $index]
-        set y [expr {$y0 + $height * $rank / $count}]
-        [lindex $insts $index] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        incr rank
+    set bands [expr {max(1, int(round(sqrt($count * $height / $width))))}]
+    set by_y [lsort -integer -indices [lmap inst $insts {lindex [$inst getLocation] 1}]]
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lrange $by_y [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+        set y [expr {$y0 + $height * $band / $bands}]
+        set rank 0
+        foreach position [lsort -integer -indices [lmap index $members {lindex [[lindex $insts $index] getLocation] 0}]] {
+            set x [expr {$core_x0 + $width * $rank / [llength $members]}]
+            [lindex $insts [lindex $members $position]] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            incr rank
+        }
     }
 
     foreach port [lsearch -all -inline $ports lane${lane}_data*] {
