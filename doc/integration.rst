@@ -5,8 +5,9 @@ AVTS integration notes
 It routes on met1 to met4 and leaves met5 to the chip. These notes are for
 the owner of the chip level and say what the chip must provide around the
 block. Figures that come from a layout name the run that gave them. Those of
-the current outline come from run @run@, and older ones from route5, the
-last whole sign-off run on the earlier, larger outline.
+the current outline come from route6, which was placed and routed globally
+but has no sign-off run yet, and the others from route5, the last whole
+sign-off run, on the earlier and larger outline.
 
 Views
 -----
@@ -16,7 +17,8 @@ views from the final database under ``build/flow/views``. ``make handoff``
 checks them and copies the
 abstract, the timing models and the pin order into ``handoff/``. Sign-off
 compares the committed copies with the ones just built, so they must be
-renewed whenever the layout changes.
+renewed whenever the layout changes. No copies are committed yet, because
+the current outline has no final database.
 
 =========================== =========== ==============================================
 View                        Committed   Contents
@@ -61,7 +63,7 @@ databases are checked against it (``make pin_order_check``). West and east
 pins are listed from south to north and north and south pins from west to
 east, each with its layer and the centre of its rectangle in um from the
 lower left corner of the die. For example, the first west pin is
-``lane2_clk`` and the last is ``lane0_rst_n``. The die is @die_size@ um.
+``lane2_clk`` and the last is ``lane0_rst_n``. The die is 2,826.24 x 1,884.96 um.
 
 The HDMI receiver PHY belongs on the west side and the USB controller on the
 east side. The lane budget counts from the lane clock at the block's pin, so
@@ -145,8 +147,8 @@ The supply pins are ``VDD`` and ``VSS``. Both are vertical met4 straps,
 1.74 um wide, in pairs of ``VSS`` west and ``VDD`` east with 1.66 um between
 them, at a pair pitch of 27.525 um over the whole core. Over each SRAM the
 straps break off 8 um before the macro edges, and the block joins the SRAM's
-own met4 supply strips itself. In run @run@ ``VDD`` has @vdd_shapes@ pin
-shapes and ``VSS`` @vss_shapes@.
+own met4 supply strips itself. In route6 ``VDD`` has 269 pin
+shapes and ``VSS`` 270.
 
 The chip's met5 grid must run horizontal straps across the block and drop
 a via4 onto every strap it crosses, along the whole height. The abstract
@@ -162,12 +164,12 @@ workload at tt with each SRAM taken at 5 mW. The SRAM power is not
 simulated, so the share is an estimate.
 
 ======================== ================== ==================
-Figure                   route5             run @run@
+Figure                   route5             route6
 ======================== ================== ==================
-Power, tt, workload      105.8 mW           @power_mw@ mW
-Block drop, VDD          0.85% (15.3 mV)    @ir_vdd@
-Block drop, VSS          0.85% (15.2 mV)    @ir_vss@
-Left for the chip grid   1.15% (20.7 mV)    @ir_chip@
+Power, tt, workload      105.8 mW           not measured
+Block drop, VDD          0.85% (15.3 mV)    not measured
+Block drop, VSS          0.85% (15.2 mV)    not measured
+Left for the chip grid   1.15% (20.7 mV)    not measured
 ======================== ================== ==================
 
 The drop of the chip grid from its supply pads to the block's straps, at
@@ -221,10 +223,10 @@ first synchronizer stage on finish's parasitics at ss and ff, against 6 ns
 per bit and 2 ns between the bits of a bus.
 
 ============================== ========== ===============
-Gray buses at ss               route5     run @run@
+Gray buses at ss               route5     route6
 ============================== ========== ===============
-Slowest bit                    2.023 ns   @gray_worst@
-Widest spread within a bus     0.458 ns   @gray_spread@
+Slowest bit                    2.023 ns   not measured
+Widest spread within a bus     0.458 ns   not measured
 ============================== ========== ===============
 
 The latency report simulates the RTL video path with 0 to 4 characters of
