@@ -14,15 +14,24 @@ clock. It is one flat level in sky130hd with seven SRAM macros and about
 
 ## Status
 
-Not signed off. The whole `signoff run` on the routed database of route5
-ends `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, IR drop, routing, antennas,
-slack in both modes at every corner, gatesim, equivalence, crossings and the
-rest), and two are open, `clocks` (clock slew at tt) and `electrical` (slew
-and load at ss), with their figures in `signoff/pending`. The ECO stage that
-repairs the second has not run through yet. The RTL is frozen at `0e34dd1`:
-a later RTL change names in its commit the report, review or failing test
-that calls for it. Each figure below names the run under `runs/` that gave
-it.
+Not signed off. The last whole `signoff run` is route5's, on the earlier
+outline (5.52 mm2), and it ends `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, IR
+drop, routing, antennas, slack in both modes at every corner, gatesim,
+equivalence, crossings and the rest), and `clocks` (clock slew at tt) and
+`electrical` (slew and load at ss) are open. Its outline also breaks the die
+area limit of 5.33 mm2 that the specification has since set. Every open item
+is a row of `signoff/pending` with its figure.
+
+route6 is the first run on the new outline (2,826.24 x 1,884.96 um, 5.327
+mm2) with the fixes for route5's misses: read registers beside the SRAM
+pins, split clock leaves, repair margins at global route and an ECO round
+that gets past DRT-1231. It was placed, its tree built and routed globally
+with no overflow, no antenna net and no slew or load miss on the estimate,
+but its detailed route stalled in lane 2's front-end strip, which its
+placement had packed to full rows. route7 fills the strips evenly and was
+still in the flow when this was written. The RTL is frozen at `0e34dd1`: a
+later RTL change names in its commit the report, review or failing test that
+calls for it. Each figure below names the run under `runs/` that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,15 +43,16 @@ it.
 | core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.371 ns, 3.009 ns (ss); 0.142 ns, 1.124 ns (ff) | route5 |
 | Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.136 ns, 1.559 ns (ss) | route5 |
 | usb_clk, hclk trees | skew 0.6 ns | 0.050 ns, 0.280 ns (ss) | route5 |
-| Clock slew at register pins (sign-off) | 150 ps at tt | 164.4 ps at 11 of 5,543 pins, a miss | route5 |
-| Slew and load (sign-off) | Liberty and 1.5 ns | 78 pins over 1.5 ns and 21 drivers over their load at ss, a miss | route5 |
+| Clock slew at register pins (sign-off) | 150 ps at tt | 164.4 ps at 11 of 5,543 pins, a miss (route5); no pin over 0.20 ns at ss on the placement estimate after the leaf split (route6, not extracted) | route5, route6 |
+| Slew and load (sign-off) | Liberty and 1.5 ns | 78 pins over 1.5 ns and 21 drivers over their load at ss, a miss (route5); none on route6's global-route estimate | route5, route6 |
+| SRAM read-data load | 27.6 fF at tt and ff (Liberty) | 32.6 fF at `u_coef_a/u_macro/dout1[12]`, a miss (route5); every read register within 33.4 um of its pin, limit 40 um (route6, placed) | route5, route6 |
 | Gray buses | each bit 6 ns, bits within 2 ns | 2.023 ns, spread 0.458 ns (ss, extracted) | route5 |
 | Static IR drop | 2% per rail | 0.85 % (15.3 mV) | route5 |
 | DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | route5 |
-| Outline | 1.5:1, long side east-west, 46% | 1.493:1, 43.8% with macros (placed) | route5 |
+| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.2% with macros (placed) | route6 |
 | Routed standard-cell area | | 448,489 um2 without taps, 504,464 um2 with 44,737 taps | route5 |
 | Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | route5 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | route5 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | route5 sign-off |
 | Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 53,242 routed without taps | route5 |
 
 The project's own timing reports (Gray buses, clock trees, lane inputs) read
