@@ -127,6 +127,17 @@ records below the table give the cause and the fix.
      - 448,489
      - `route5.rst`_
 
+   * - route6
+     - detailed route on the new outline, stalled in lane 2's strip
+     - +0.012 (all paths, ss), global route
+     - not recorded
+     - 0.106 (ff), global route
+     - 0
+     - @R6MARKERS@
+     - 449,587
+     - `route6.rst`_
+
+.. _route6.rst: route6.rst
 .. _route5.rst: route5.rst
 .. _cts2.rst: cts2.rst
 .. _route4.rst: route4.rst
