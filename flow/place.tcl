@@ -170,25 +170,48 @@ foreach lane {0 1 2} {
     lappend fences $group $core_x0 $y0 $x1 $y1
 
     # Cells are spread by rank, so that the strip fills evenly and
-    # legalisation moves them little: by y into bands of equal count, then
-    # by x within each band. A rank for each axis alone kept the two axes
-    # correlated, and route6's lane2 strip packed full rows along its
-    # diagonal, where the router stalled at 254 markers. The widest flop
-    # and one row are kept clear of the far edges.
+    # legalisation moves them little: by y into bands of equal cell width,
+    # then by x within each band, each cell taking its own width of the
+    # band. A rank for each axis alone kept the two axes correlated, and
+    # route6's lane2 strip packed full rows along its diagonal, where the
+    # router stalled at 254 markers. Bands of equal count (route7) still
+    # left the flops' bands nearly full. The widest flop and one row are
+    # kept clear of the far edges.
     set insts [$group getInsts]
     set count [llength $insts]
     set width [expr {$lane_depth - 15.0}]
     set height [expr {$y1 - $y0 - $row_height}]
     set bands [expr {max(1, int(round(sqrt($count * $height / $width))))}]
-    set by_y [lsort -integer -indices [lmap inst $insts {lindex [$inst getLocation] 1}]]
-    for {set band 0} {$band < $bands} {incr band} {
-        set members [lrange $by_y [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+    set total 0
+    foreach inst $insts {
+        incr total [[$inst getMaster] getWidth]
+    }
+    set members {}
+    set band 0
+    set filled 0
+    foreach index [lsort -integer -indices [lmap inst $insts {lindex [$inst getLocation] 1}]] {
+        set cell_width [[[lindex $insts $index] getMaster] getWidth]
+        if {$filled + $cell_width / 2.0 > double($total) * ($band + 1) / $bands && [llength $members]} {
+            dict set band_members $band $members
+            set members {}
+            incr band
+        }
+        lappend members $index
+        incr filled $cell_width
+    }
+    dict set band_members $band $members
+    dict for {band members} $band_members {
         set y [expr {$y0 + $height * $band / $bands}]
-        set rank 0
+        set band_width 0
+        foreach index $members {
+            incr band_width [[[lindex $insts $index] getMaster] getWidth]
+        }
+        set placed 0
         foreach position [lsort -integer -indices [lmap index $members {lindex [[lindex $insts $index] getLocation] 0}]] {
-            set x [expr {$core_x0 + $width * $rank / [llength $members]}]
-            [lindex $insts [lindex $members $position]] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-            incr rank
+            set inst [lindex $insts [lindex $members $position]]
+            set x [expr {$core_x0 + $width * $placed / double($band_width)}]
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            incr placed [[$inst getMaster] getWidth]
         }
     }
 
