@@ -186,6 +186,7 @@ foreach lane {0 1 2} {
     foreach inst $insts {
         incr total [[$inst getMaster] getWidth]
     }
+    set band_members {}
     set members {}
     set band 0
     set filled 0
