@@ -133,7 +133,7 @@ records below the table give the cause and the fix.
      - not recorded
      - 0.106 (ff), global route
      - 0
-     - @R6MARKERS@
+     - 116 after 20 passes, stopped
      - 449,587
      - `route6.rst`_
 

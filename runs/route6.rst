@@ -85,11 +85,27 @@ ranks stayed correlated, so the cells lay along a diagonal that the
 legaliser then packed solid. route5 had routed the same pattern with 5% more
 strip height.
 
-route7 spreads each strip in two levels, by y into bands of equal count and
-by x within each band. A trial on route6's globally placed database gave
-evenly filled strips after legalisation.
+The router was stopped after its 20th pass, at 116 markers, all in that
+strip. Picture of the strip after placement: ``route6_lane2.png`` (x 0 to
+200 um, y 480 to 830 um, the SRAM ``u_jitter1`` at the bottom).
 
-@ROUTE@
+Follow-up runs
+--------------
+
+route7 (commit ``606cde0``) spreads each strip in two levels, by y into
+bands of equal count and by x within each band. Its placement picture still
+showed the bands that hold the flops nearly full, because a band of equal
+count holds more area where the cells are wide. Its route stage was stopped
+by mistake during the repair at global route (a process filter that was
+meant for route6 matched it too) and was started again from its tree.
+
+route8 (commit ``8abd908``) bands each strip by cell width and gives each
+cell its own width of its band. A trial of that spread on route6's global
+placement, legalised, fills the strip at about 55 to 65% from top to bottom
+(``route8_lane2_trial.png``, same window). route8 runs the flow from
+synthesis in a clean checkout of that commit.
+
+@FOLLOWUP@
 
 Before and after
 ----------------
@@ -106,7 +122,8 @@ core_clk tree skew at ss, placement est       0.348 ns           0.553 ns
 Slew and load misses, global-route estimate   not counted        0 and 0
 Antenna nets after global-route repair        1                  0
 Worst setup and hold, global-route estimate   +0.005 / +0.113    +0.012 / +0.106
-Detailed route markers                        0                  @MARKERS@
+Detailed route markers                        0                  116 after 20 passes,
+                                                                 stopped
 ============================================  =================  ==================
 
 Not run on route6: the ECO round, finish, the views and sign-off. The clock
