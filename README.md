@@ -75,7 +75,7 @@ The project needs, on the PATH or at the usual places:
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side `signoff run --early` on that database, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
+| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
 | `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml` and the project's own checks. Takes hours. |
 | `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
