@@ -137,6 +137,25 @@ records below the table give the cause and the fix.
      - 449,587
      - `route6.rst`_
 
+   * - route7
+     - detailed route, stopped at the landing (count bands in the lane strips)
+     - +0.036 (all paths, ss), global route
+     - not recorded
+     - 0.108 (ff), global route
+     - 0
+     - 627 after 5 passes, 556 in lane 2's strip
+     - 449,989
+     - `route6.rst`_
+   * - route8
+     - detailed route, stopped at the landing (width bands in the lane strips)
+     - +0.028 (all paths, ss), global route
+     - not recorded
+     - 0.101 (ff), global route
+     - 0
+     - 15,077 after 2 passes
+     - 450,593
+     - `route6.rst`_
+
 .. _route6.rst: route6.rst
 .. _route5.rst: route5.rst
 .. _cts2.rst: cts2.rst

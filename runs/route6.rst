@@ -105,7 +105,15 @@ placement, legalised, fills the strip at about 55 to 65% from top to bottom
 (``route8_lane2_trial.png``, same window). route8 runs the flow from
 synthesis in a clean checkout of that commit.
 
-@FOLLOWUP@
+At the time of this record route7's router was past its fifth pass with
+627 markers, 556 of them again in lane 2's strip (y 600 to 700 um), against
+630 for route6 at the same pass. Bands of equal count did not relieve it.
+route8 had built its tree and routed globally: overflow 0, 705 antenna nets
+before repair and 0 after, no slew or load miss on the estimate, setup
++0.028 ns and hold +0.101 ns over all paths. Its strips hold 54.5% (lane 2)
+and its tree the same core_clk skew as route6 (0.553 ns on the placement
+estimate). Its router had begun (27,339 markers after the first pass,
+15,077 after the second). Neither run reached the ECO round or finish.
 
 Before and after
 ----------------

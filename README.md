@@ -28,8 +28,9 @@ pins, split clock leaves, repair margins at global route and an ECO round
 that gets past DRT-1231. It was placed, its tree built and routed globally
 with no overflow, no antenna net and no slew or load miss on the estimate,
 but its detailed route stalled in lane 2's front-end strip, which its
-placement had packed to full rows. route7 fills the strips evenly and was
-still in the flow when this was written. The RTL is frozen at `0e34dd1`: a
+placement had packed to full rows. route7 (bands of equal count in the
+strips) stalled there again, and route8 (bands of equal cell width) had
+routed globally with the same clean figures when this was written. The RTL is frozen at `0e34dd1`: a
 later RTL change names in its commit the report, review or failing test that
 calls for it. Each figure below names the run under `runs/` that gave it.
 
