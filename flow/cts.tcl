@@ -531,14 +531,14 @@ proc remove_delay_stage {input} {
 # target, the spine sped up as other taps took stages, and the reference
 # branch then took a stage and ended 0.2 to 0.3 ns over the rest. With
 # removal allowed, a late branch loses stages, and no branch moves both ways.
-proc balance_branches {branches offsets references {removal 0}} {
+proc balance_branches {branches offsets references {removal 0} {window 0.0}} {
     global half_stage
     set ways {}
     for {set round 1} {$round <= 24} {incr round} {
         estimate_parasitics -placement
         set latencies [branch_latencies $branches]
         set targets [dict map {clock reference} $references {
-            expr {[dict get $latencies $reference] + [dict get $offsets $reference]}
+            expr {[dict get $latencies $reference] + [dict get $offsets $reference] - $window}
         }]
         set added 0
         set removed 0
@@ -618,6 +618,33 @@ foreach pass {2 3} {
     set offsets [dict map {input latency} $routed {expr {$latency - [dict get $placed $input]}}]
     balance_branches $branches $offsets [reference_branches $branches $routed] 1
 }
+
+# Leaf balance for core_clk
+# Branch balance aligns each tap's latest sink only. Inside a tap the leaf
+# nets differ in length, and route8's taps left whole leaves early: on its
+# global route every leaf of core_clk_tap_east_band1 came 0.47 to 0.60 ns
+# before the latest SRAM clock pin, a tree skew of 0.599 ns against the
+# specification's 0.6. Each leaf driver of core_clk is now a branch of its
+# own, and a leaf more than the window (0.35 ns) and half a stage before
+# the latest leaf gets stages ahead of its driver. Only the early leaves
+# move, and the latest sink stays where it is, so insertion does not grow.
+set leaf_window 0.35
+set leaves {}
+foreach tap [dict keys $taps] {
+    foreach input [branch_inputs [[$block findInst $tap] findITerm A]] {
+        dict set leaves $input [list core_clk [branch_sinks $input]]
+    }
+}
+detailed_placement
+route_estimate
+set routed [branch_latencies $leaves]
+estimate_parasitics -placement
+set placed [branch_latencies $leaves]
+print_branches "core_clk leaves before leaf balance" $leaves $placed $routed
+set offsets [dict map {input latency} $routed {expr {$latency - [dict get $placed $input]}}]
+set leaf_stages $balance_count
+balance_branches $leaves $offsets [reference_branches $leaves $routed] 0 $leaf_window
+puts "leaf balance: [expr {$balance_count - $leaf_stages}] stages ahead of core_clk leaves"
 
 # The stage's route is for measuring only: any guides it left in the
 # database are dropped, and the routing stage makes its own
