@@ -134,12 +134,7 @@ puts "SRAM read registers set beside their pins: $read_registers, buffers taken 
 # The strips are fences for legalisation only, because the global placer
 # miscounts the fixed area inside a region (127,000 um2 in a 27,000 um2
 # fence) and then sets a negative density.
-# The strips reach 120 um in from the core edge. At 90 um the cells spread
-# over 75 um filled 60 to 100 um2 of every 10 x 10 um bin, and route9's
-# router stalled there (742 markers after 5 passes, 730 in lanes 0 and 1,
-# shorts on met1 between the lanes' own nets). At 120 um the same cells
-# fill about half of the strip.
-set lane_depth 120.0
+set lane_depth 90.0
 set site_width 0.46
 set row_height 2.72
 set core_x0 [ord::dbu_to_microns [$core xMin]]
