@@ -118,7 +118,7 @@ REPORT_SPEF := $(abspath $(VIEWS))
 
 signoff: finish views
 	@status=0; \
-	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault mutant-proofs mutant-proofs-fault \
 	    pin_order_check pin_order_check-fault handoff_check handoff_check-fault; do \
 	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/final.odb REPORT_DB=$(abspath $(FLOW))/final.odb \
