@@ -128,3 +128,17 @@ reason = "control value and register index held stable while the request toggle 
 scheme = "qualified"
 from = ["u_ctrl.status_data"]
 reason = "status snapshot held stable until the acknowledge toggle has been seen in hclk"
+
+# Hand-off views, committed under handoff/ by `make handoff` and rebuilt by
+# `make views` from the final database
+[[rebuilt]]
+committed = "handoff/avts.lef"
+built = "build/flow/views/avts.lef"
+
+[[rebuilt]]
+committed = "handoff/avts_*.lib"
+built = "build/flow/views/avts_*.lib"
+
+[[rebuilt]]
+committed = "handoff/avts_pin_order.txt"
+built = "build/flow/views/avts_pin_order.txt"
