@@ -215,7 +215,7 @@ Video pipeline and latency
 
 A word passes six registers from the elastic-buffer read register to the
 east output register: read, deskew, decode, pixel assembly, a repeater in mid
-block, and output. We count the latency in register stages, so it is six
+block, and output. The latency is counted in register stages, so it is six
 cycles: a word in the read register in cycle t is in the output register in
 cycle t + 5, and ``vid_valid`` rises in that cycle. It does
 not depend on skew, because deskew works by the read pointers ahead of the read

@@ -10,7 +10,7 @@ their limit by only about 6 %, and the repair piled up 11,703 diodes and
 still left 18 nets. SRAM inputs carry 0.06 um2 of gate in the run-time
 LEF, so a long met4 net into one was up to 10 times over.
 
-We now place a buf_2 just outside the macro edge facing each driven SRAM
+The flow now places a buf_2 just outside the macro edge facing each driven SRAM
 input (369 of them) and a clkbuf_4 beside each SRAM clock pin (14), and
 repair_design holds wires to 300 um. The nets from buffer to pin are held
 against further repair.

@@ -18,7 +18,7 @@ MAC_LANES Cells  Eight-channel frame    Eight channels at 192 kHz
 
 One lane comes nearest the planned 38,000 cells, but it cannot move eight
 channels at 192 kHz, which the requirements ask for, and it misses the locked
-goal of at most 256 core cycles per eight-channel frame. We therefore keep
+goal of at most 256 core cycles per eight-channel frame. The design therefore keeps
 ``MAC_LANES = 2``, the smallest count that meets the function, at 44,000
 cells. The difference from the estimate comes mostly from mapping for delay
 at the slow corner (ABC_AREA with no adder map), which the block needs to meet
