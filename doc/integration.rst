@@ -5,9 +5,9 @@ AVTS integration notes
 It routes on met1 to met4 and leaves met5 to the chip. These notes are for
 the owner of the chip level and say what the chip must provide around the
 block. Figures that come from a layout name the run that gave them. Those of
-the current outline come from route6, which was placed and routed globally
-but has no sign-off run yet, and the others from route5, the last whole
-sign-off run, on the earlier and larger outline.
+the current outline come from route9, whose final database the committed
+views were built from and which had a whole sign-off run; route5's, on the
+earlier and larger outline, are kept beside them for comparison.
 
 Views
 -----
@@ -17,8 +17,7 @@ views from the final database under ``build/flow/views``. ``make handoff``
 checks them and copies the
 abstract, the timing models and the pin order into ``handoff/``. Sign-off
 compares the committed copies with the ones just built, so they must be
-renewed whenever the layout changes. No copies are committed yet, because
-the current outline has no final database.
+renewed whenever the layout changes. The committed copies are route9's.
 
 =========================== =========== ==============================================
 View                        Committed   Contents
@@ -147,7 +146,7 @@ The supply pins are ``VDD`` and ``VSS``. Both are vertical met4 straps,
 1.74 um wide, in pairs of ``VSS`` west and ``VDD`` east with 1.66 um between
 them, at a pair pitch of 27.525 um over the whole core. Over each SRAM the
 straps break off 8 um before the macro edges, and the block joins the SRAM's
-own met4 supply strips itself. In route6 ``VDD`` has 269 pin
+own met4 supply strips itself. In route9 ``VDD`` has 269 pin
 shapes and ``VSS`` 270.
 
 The chip's met5 grid must run horizontal straps across the block and drop
@@ -164,12 +163,11 @@ workload at tt with each SRAM taken at 5 mW. The SRAM power is not
 simulated, so the share is an estimate.
 
 ======================== ================== ==================
-Figure                   route5             route6
+Figure                   route5             route9
 ======================== ================== ==================
-Power, tt, workload      105.8 mW           not measured
-Block drop, VDD          0.85% (15.3 mV)    not measured
-Block drop, VSS          0.85% (15.2 mV)    not measured
-Left for the chip grid   1.15% (20.7 mV)    not measured
+Power, tt, workload      105.8 mW           107.9 mW
+Block drop, worst rail   0.85% (15.3 mV)    0.84% (15.2 mV)
+Left for the chip grid   1.15% (20.7 mV)    1.16% (20.8 mV)
 ======================== ================== ==================
 
 The drop of the chip grid from its supply pads to the block's straps, at
@@ -183,7 +181,7 @@ synchronizers, and ``scan_en`` high makes every scan flop take its chain
 input. Twelve chains shift at 20 MHz, each on the clock of its domain, so
 the tester needs no lockup latches between them. The chain lengths follow
 from the flop count of each domain. Those below are from the placed
-database of route5, whose netlist the current outline keeps.
+database of route9.
 
 ======= ========= ====== ==================================
 Chain   Clock     Flops  Ports
@@ -208,7 +206,7 @@ Estimates
 The SRAMs come with a Liberty file at the typical corner only, which every
 corner uses with a derate of 10% both ways. A timing-model pin whose arcs
 start or end at an SRAM is marked as an estimate in a comment. In the
-models built from the final database of route5 no pin is marked, because
+models built from the final database of route9 no pin is marked, because
 every port path starts or ends at a standard-cell register, and each
 library's comment says so. The SRAM power is taken at 5 mW per macro, so
 the power and the block's IR drop rest on that figure. Everything else
@@ -217,16 +215,18 @@ comes from the routed layout with extracted parasitics.
 Hand-off reports
 ----------------
 
-``make handoff_reports`` writes two reports under ``build/handoff``. The
+``make handoff_reports`` writes two reports under ``build/handoff``.
+route9's are committed as ``runs/excerpts/route9_handoff_gray_bus.txt`` and
+``runs/excerpts/route9_handoff_latency.txt``. The
 Gray-bus report times each Gray-coded crossing from its launch flop to the
 first synchronizer stage on finish's parasitics at ss and ff, against 6 ns
 per bit and 2 ns between the bits of a bus.
 
 ============================== ========== ===============
-Gray buses at ss               route5     route6
+Gray buses at ss               route5     route9
 ============================== ========== ===============
-Slowest bit                    2.023 ns   not measured
-Widest spread within a bus     0.458 ns   not measured
+Slowest bit                    2.023 ns   2.093 ns
+Widest spread within a bus     0.458 ns   0.431 ns
 ============================== ========== ===============
 
 The latency report simulates the RTL video path with 0 to 4 characters of

@@ -152,9 +152,29 @@ records below the table give the cause and the fix.
      - not recorded
      - 0.101 (ff), global route
      - 0
-     - 15,077 after 2 passes
+     - 15,077 after 2 passes; rerun from its tree this session and stopped after 2 passes once route9 had routed globally
      - 450,593
      - `route6.rst`_
+   * - route9
+     - sign-off (leaf balance for core_clk)
+     - +0.100 (all paths, both modes), extracted, ECO round
+     - 0
+     - 0.086 (all paths), extracted, ECO round
+     - 0
+     - 0 (router and sign-off DRC)
+     - 450,990
+     - `route9.rst`_
+   * - route10
+     - clock tree, stopped (lane strips 120 um deep)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `route9.rst`_
+
+.. _route9.rst: route9.rst
 
 .. _route6.rst: route6.rst
 .. _route5.rst: route5.rst

@@ -14,47 +14,47 @@ clock. It is one flat level in sky130hd with seven SRAM macros and about
 
 ## Status
 
-Not signed off. The last whole `signoff run` is route5's, on the earlier
-outline (5.52 mm2), and it ends `SIGNOFF OPEN`: 27 checks pass (DRC, LVS, IR
-drop, routing, antennas, slack in both modes at every corner, gatesim,
-equivalence, crossings and the rest), and `clocks` (clock slew at tt) and
-`electrical` (slew and load at ss) are open. Its outline also breaks the die
-area limit of 5.33 mm2 that the specification has since set. Every open item
-is a row of `signoff/pending` with its figure.
+Signed off: `make signoff` on route9's final database ended `SIGNOFF PASS
+avts: 30 passed` (commit `c36362d`, recorded in `runs/route9.rst` and
+`runs/signoff.csv`), with the project's own checks in the same target. The
+outline is the final one (2,826.24 x 1,884.96 um, 5,327,349 um2), routed to
+0 markers, through the ECO round and finish, and the committed hand-off
+views under `handoff/` are route9's. `signoff/pending` lists no open item.
+That run took the stages up to finish from route9's build, found current by
+their stamps; no single `make signoff` from an empty `build/` has been run
+on this commit (it takes about five hours), and release 1.0 is not yet made.
 
-route6 is the first run on the new outline (2,826.24 x 1,884.96 um, 5.327
-mm2) with the fixes for route5's misses: read registers beside the SRAM
-pins, split clock leaves, repair margins at global route and an ECO round
-that gets past DRT-1231. It was placed, its tree built and routed globally
-with no overflow, no antenna net and no slew or load miss on the estimate,
-but its detailed route stalled in lane 2's front-end strip, which its
-placement had packed to full rows. route7 (bands of equal count in the
-strips) stalled there again, and route8 (bands of equal cell width) had
-routed globally with the same clean figures when this was written. The RTL is frozen at `0e34dd1`: a
-later RTL change names in its commit the report, review or failing test that
-calls for it. Each figure below names the run under `runs/` that gave it.
+route5, the last whole run before it, was on the earlier and larger outline
+and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
+route8 fixed those misses at their causes and then stalled or were stopped
+in detailed routing in the lane strips; route9 added a leaf balance for the
+core_clk tree, routed to 0 markers in 15 router passes and went through the
+ECO round in one attempt. The RTL is frozen at `0e34dd1`: a later RTL change
+names in its commit the report, review or failing test that calls for it.
+Each figure below names the run under `runs/` that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | route5 sign-off, bench `workload` |
-| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm | `make latency` |
-| Setup, func and shift | not negative at ss, tt and ff | +0.185 ns (ss); per clock at ss core_clk +1.591, hclk +2.425, usb_clk +2.912, lanes above +3.5 ns | route5 |
-| Hold, func and shift | not negative at ss, tt and ff | +0.081 ns (func, ff), +0.100 ns (shift, ff) | route5 |
-| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +5.870 ns (ss), hold +0.392 ns (ff) | route5 |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.371 ns, 3.009 ns (ss); 0.142 ns, 1.124 ns (ff) | route5 |
-| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.136 ns, 1.559 ns (ss) | route5 |
-| usb_clk, hclk trees | skew 0.6 ns | 0.050 ns, 0.280 ns (ss) | route5 |
-| Clock slew at register pins (sign-off) | 150 ps at tt | 164.4 ps at 11 of 5,543 pins, a miss (route5); no pin over 0.20 ns at ss on the placement estimate after the leaf split (route6, not extracted) | route5, route6 |
-| Slew and load (sign-off) | Liberty and 1.5 ns | 78 pins over 1.5 ns and 21 drivers over their load at ss, a miss (route5); none on route6's global-route estimate | route5, route6 |
-| SRAM read-data load | 27.6 fF at tt and ff (Liberty) | 32.6 fF at `u_coef_a/u_macro/dout1[12]`, a miss (route5); every read register within 33.4 um of its pin, limit 40 um (route6, placed) | route5, route6 |
-| Gray buses | each bit 6 ns, bits within 2 ns | 2.023 ns, spread 0.458 ns (ss, extracted) | route5 |
-| Static IR drop | 2% per rail | 0.85 % (15.3 mV) | route5 |
-| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | route5 |
-| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.2% with macros (placed) | route6 |
-| Routed standard-cell area | | 448,489 um2 without taps, 504,464 um2 with 44,737 taps | route5 |
-| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | route5 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | route5 sign-off |
-| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 53,242 routed without taps | route5 |
+| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | route9 sign-off, bench `workload` |
+| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm, 56 of 56 cases | route9 `make signoff` (`latency`) |
+| Setup, func and shift | not negative at ss, tt and ff | +0.100 ns (ss, both modes), +2.808 ns (tt), +3.961 ns (ff) | route9 sign-off |
+| Hold, func and shift | not negative at ss, tt and ff | +0.086 ns (ff, both modes), +0.162 ns (tt), +0.346 ns (ss) | route9 sign-off |
+| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | route9 `lane_input_report` |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns (ss, extracted) | route9 `clock_report` |
+| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns (ss, extracted) | route9 `clock_report` |
+| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns (ss, extracted) | route9 `clock_report` |
+| Clock slew at register pins (sign-off) | 150 ps at tt | 128.8 ps | route9 sign-off |
+| Slew and load (sign-off) | Liberty and 1.5 ns | no miss | route9 sign-off (`electrical`) |
+| SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | route9 `check-floorplan` |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns (ss, extracted) | route9 `gray_bus_report` |
+| Static IR drop | 2% per rail | 0.84 % (15.2 mV) | route9 sign-off |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | route9 sign-off |
+| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.9% with macros | route9 sign-off |
+| Routed standard-cell area | | 450,990 um2 without taps and fill | route9 sign-off |
+| Power, tt, sign-off workload | | 107.9 mW (61.2 mW of it the SRAMs at 5 mW plus Liberty) | route9 sign-off |
+| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | route9 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | route9 sign-off |
+| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | route9 sign-off |
 
 The project's own timing reports (Gray buses, clock trees, lane inputs) read
 the SPEF that finish extracts with the kit's max and min rules. Sign-off's
