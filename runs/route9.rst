@@ -100,7 +100,9 @@ Sign-off
 --------
 
 ``make signoff`` ran twice on route9's final database, each time in a clean
-checkout with the database's stages found current by their stamps:
+checkout with the database's stages found current by their stamps, and with
+``SIGNOFF_JOBS`` at 12 and 10 (the sign-off's cores; the stages' thread
+counts were the defaults):
 
 1. At commit ``b6fd13c``, with ``signoff/pending`` still holding route5's
    rows: ``SIGNOFF FAIL``, 27 checks passed, and clocks, electrical and goals
