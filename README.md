@@ -22,7 +22,8 @@ outline is the final one (2,826.24 x 1,884.96 um, 5,327,349 um2), routed to
 views under `handoff/` are route9's. `signoff/pending` lists no open item.
 That run took the stages up to finish from route9's build, found current by
 their stamps; no single `make signoff` from an empty `build/` has been run
-on this commit (it takes about five hours), and release 1.0 is not yet made.
+on this commit (it takes about four and a half hours), and release 1.0 is
+not yet made.
 
 route5, the last whole run before it, was on the earlier and larger outline
 and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
