@@ -6,8 +6,11 @@ It routes on met1 to met4 and leaves met5 to the chip. These notes are for
 the owner of the chip level and say what the chip must provide around the
 block. Figures that come from a layout name the run that gave them. Those of
 the current outline come from route9, whose final database the committed
-views were built from and which had a whole sign-off run; route5's, on the
-earlier and larger outline, are kept beside them for comparison.
+views were built from and which had a whole sign-off run. Release 1.0's run
+(release1), ``make signoff`` from an empty build at the release commit,
+rebuilt that database stage for stage, with equal stage reports and views,
+and ended ``SIGNOFF PASS``. route5's figures, on the earlier and larger
+outline, are kept beside them for comparison.
 
 Views
 -----
@@ -17,7 +20,8 @@ views from the final database under ``build/flow/views``. ``make handoff``
 checks them and copies the
 abstract, the timing models and the pin order into ``handoff/``. Sign-off
 compares the committed copies with the ones just built, so they must be
-renewed whenever the layout changes. The committed copies are route9's.
+renewed whenever the layout changes. The committed copies are route9's, and
+release1 rebuilt them equal.
 
 =========================== =========== ==============================================
 View                        Committed   Contents
@@ -217,7 +221,9 @@ Hand-off reports
 
 ``make handoff_reports`` writes two reports under ``build/handoff``.
 route9's are committed as ``runs/excerpts/route9_handoff_gray_bus.txt`` and
-``runs/excerpts/route9_handoff_latency.txt``. The
+``runs/excerpts/route9_handoff_latency.txt``, and release1's, equal to them
+below their headers, as ``runs/excerpts/release1_handoff_gray_bus.txt`` and
+``runs/excerpts/release1_handoff_latency.txt``. The
 Gray-bus report times each Gray-coded crossing from its launch flop to the
 first synchronizer stage on finish's parasitics at ss and ff, against 6 ns
 per bit and 2 ns between the bits of a bus.

@@ -173,7 +173,17 @@ records below the table give the cause and the fix.
      - n/a
      - n/a
      - `route9.rst`_
+   * - release1
+     - sign-off from an empty build, release 1.0 (commit e3b6948); route9's layout rebuilt
+     - +0.100 (all paths, both modes), extracted, ECO round
+     - 0
+     - 0.086 (all paths), extracted, ECO round
+     - 0
+     - 0 (router and sign-off DRC)
+     - 450,990
+     - `release1.rst`_
 
+.. _release1.rst: release1.rst
 .. _route9.rst: route9.rst
 
 .. _route6.rst: route6.rst

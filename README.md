@@ -14,18 +14,22 @@ clock. It is one flat level in sky130hd with seven SRAM macros and about
 
 ## Status
 
-Signed off: `make signoff` on route9's final database ended `SIGNOFF PASS
-avts: 30 passed` (commit `c36362d`, recorded in `runs/route9.rst` and
-`runs/signoff.csv`), with the project's own checks in the same target. The
-outline is the final one (2,826.24 x 1,884.96 um, 5,327,349 um2), routed to
-0 markers, through the ECO round and finish, and the committed hand-off
-views under `handoff/` are route9's. `signoff/pending` lists no open item.
-That run took the stages up to finish from route9's build, found current by
-their stamps; no single `make signoff` from an empty `build/` has been run
-on this commit (it takes about four and a half hours), and release 1.0 is
-not yet made.
+**Release 1.0** is commit `e3b6948`, and it is signed off. Its run
+(release1) was `make signoff` in a clean clone of that commit with an empty
+`build/`: every stage from synthesis to the views, then the sign-off and the
+project's own checks, in 4 h 49 min. The run ended `SIGNOFF PASS avts: 30
+passed` (not applicable: frozen, levels, faults, record), and every own
+check passed. The record is `runs/release1.rst`, and `runs/signoff.csv`
+comes from that run.
 
-route5, the last whole run before it, was on the earlier and larger outline
+With the thread counts pinned, release1 rebuilt route9's layout stage for
+stage. Its stage reports equal route9's, and its hand-off views equal the
+committed copies under `handoff/` (sign-off's `rebuilt` check). The outline
+is the final one (2,826.24 x 1,884.96 um, 5,327,349 um2), routed to 0
+markers, through the ECO round and finish. `signoff/pending` lists no open
+item. Commits after `e3b6948` change only run records and documents.
+
+route5, the last whole run before route9, was on the earlier and larger outline
 and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
 route8 fixed those misses at their causes and then stalled or were stopped
 in detailed routing in the lane strips; route9 added a leaf balance for the
@@ -36,26 +40,26 @@ Each figure below names the run under `runs/` that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | route9 sign-off, bench `workload` |
-| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm, 56 of 56 cases | route9 `make signoff` (`latency`) |
-| Setup, func and shift | not negative at ss, tt and ff | +0.100 ns (ss, both modes), +2.808 ns (tt), +3.961 ns (ff) | route9 sign-off |
-| Hold, func and shift | not negative at ss, tt and ff | +0.086 ns (ff, both modes), +0.162 ns (tt), +0.346 ns (ss) | route9 sign-off |
-| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | route9 `lane_input_report` |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns (ss, extracted) | route9 `clock_report` |
-| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns (ss, extracted) | route9 `clock_report` |
-| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns (ss, extracted) | route9 `clock_report` |
-| Clock slew at register pins (sign-off) | 150 ps at tt | 128.8 ps | route9 sign-off |
-| Slew and load (sign-off) | Liberty and 1.5 ns | no miss | route9 sign-off (`electrical`) |
-| SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | route9 `check-floorplan` |
-| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns (ss, extracted) | route9 `gray_bus_report` |
-| Static IR drop | 2% per rail | 0.84 % (15.2 mV) | route9 sign-off |
-| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | route9 sign-off |
-| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.9% with macros | route9 sign-off |
-| Routed standard-cell area | | 450,990 um2 without taps and fill | route9 sign-off |
-| Power, tt, sign-off workload | | 107.9 mW (61.2 mW of it the SRAMs at 5 mW plus Liberty) | route9 sign-off |
-| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | route9 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | route9 sign-off |
-| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | route9 sign-off |
+| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | release1 sign-off, bench `workload` |
+| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm, 56 of 56 cases | release1 `make signoff` (`latency`) |
+| Setup, func and shift | not negative at ss, tt and ff | +0.100 ns (ss, both modes), +2.808 ns (tt), +3.961 ns (ff) | release1 sign-off |
+| Hold, func and shift | not negative at ss, tt and ff | +0.086 ns (ff, both modes), +0.162 ns (tt), +0.346 ns (ss) | release1 sign-off |
+| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | release1 `lane_input_report` |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns (ss, extracted) | release1 `clock_report` |
+| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns (ss, extracted) | release1 `clock_report` |
+| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns (ss, extracted) | release1 `clock_report` |
+| Clock slew at register pins (sign-off) | 150 ps at tt | 128.8 ps | release1 sign-off |
+| Slew and load (sign-off) | Liberty and 1.5 ns | no miss | release1 sign-off (`electrical`) |
+| SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | release1 `check-floorplan` |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns (ss, extracted) | release1 `gray_bus_report` |
+| Static IR drop | 2% per rail | 0.84 % (15.2 mV) | release1 sign-off |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | release1 sign-off |
+| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.9% with macros | release1 sign-off |
+| Routed standard-cell area | | 450,990 um2 without taps and fill | release1 sign-off |
+| Power, tt, sign-off workload | | 107.9 mW (61.2 mW of it the SRAMs at 5 mW plus Liberty) | release1 sign-off |
+| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | release1 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | release1 sign-off |
+| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | release1 sign-off |
 
 The project's own timing reports (Gray buses, clock trees, lane inputs) read
 the SPEF that finish extracts with the kit's max and min rules. Sign-off's
@@ -79,7 +83,7 @@ The project needs, on the PATH or at the usual places:
 |---|---|
 | `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
-| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml` and the project's own checks. Takes hours. |
+| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml` and the project's own checks. From an empty `build/` it took 4 h 49 min (release1). |
 | `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
 | `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff and the pin order under `build/flow/views/`. |
 | `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files and the pin order into `handoff/`. |
