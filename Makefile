@@ -32,7 +32,8 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/avts/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/sky130hd/avts/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
-    AVTS_RTL="$(abspath $(RTL))" AVTS_SDC=$(AVTS_SDC) AVTS_VIEWS=$(AVTS_VIEWS)
+    AVTS_RTL="$(abspath $(RTL))" AVTS_SDC=$(AVTS_SDC) AVTS_VIEWS=$(AVTS_VIEWS) \
+    AVTS_FLOW_SCRIPTS=$(abspath flow)
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
@@ -67,7 +68,7 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.py
 # ORFS wants the LEFs present, but only the Liberty views shape the
 # netlist, so a changed LEF reruns the flow from the floorplan
 $(STAMPS)/synth.md5: $(SRAM_VIEWS) FORCE
-	$(call stamp,$(RTL) $(SDC) flow/config.mk $(SRAM_LIBS),RTL=$(RTL) THREADS=$(THREADS))
+	$(call stamp,$(RTL) $(SDC) flow/config.mk flow/synth_names.tcl $(SRAM_LIBS),RTL=$(RTL) THREADS=$(THREADS))
 
 $(FLOW)/synth.v: $(STAMPS)/synth.md5
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -101,7 +102,7 @@ pdn: $(FLOW)/3_pdn.odb
 
 # Placement, with scan replaced and stitched around global placement
 $(STAMPS)/place.md5: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
+	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
 
 $(FLOW)/4_gpl.odb $(FLOW)/5_dpl.odb &: $(STAMPS)/place.md5
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl > /dev/null
@@ -111,7 +112,7 @@ place: $(FLOW)/5_dpl.odb
 
 # Global placement alone, with scan stitched, for CI's checks
 $(STAMPS)/place_global.md5: $(FLOW)/3_pdn.odb FORCE
-	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
+	$(call stamp,$(FLOW)/3_pdn.odb $(SDC) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/dont_use.tcl flow/sram_buffers.tcl $(SRAM_VIEWS),THREADS=$(THREADS))
 
 $(FLOW)/4_global.odb: $(STAMPS)/place_global.md5
 	AVTS_GLOBAL_DB=$(abspath $@) $(OPENROAD) -log $(LOGS)/4_place_global.log flow/place.tcl > /dev/null

@@ -36,4 +36,8 @@ export SYNTH_ARGS         = -noabc
 # The SDC is in ns, and ABC wants the fastest clock (core_clk) in ps
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
+# Source locations would name the checkout's folder in the netlist
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = $(AVTS_FLOW_SCRIPTS)/synth_names.tcl
+
 export SKIP_REPORT_METRICS = 1
