@@ -255,6 +255,14 @@ set sram_buffers [avts_sram_buffers data sky130_fd_sc_hd__buf_2 sram_input_]
 set_dont_touch [get_nets [lmap inst $sram_buffers {format %s_net [$inst getName]}]]
 puts "SRAM input buffers: [llength $sram_buffers]"
 
+# Spare cells
+# The groups follow the registers where global placement left them, and
+# legalisation settles them with the rest. 140 um of reach leaves 10 um of
+# the specification's 150 um for legalisation and the later stages.
+source $scripts/spares.tcl
+set spare_units {u_ahb u_lane0 u_lane1 u_lane2 u_stamp}
+set spares [avts_spares_create $block [avts_spare_centres $block 140.0 $spare_units]]
+
 # CI takes the design from here (make place-global)
 if {[info exists ::env(AVTS_GLOBAL_DB)]} {
     write_db $::env(AVTS_GLOBAL_DB)
@@ -305,6 +313,13 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Spares stay where legalisation put them, through every later stage
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+avts_spares_write $block $flow/reports/spares_placed.txt
+
 optimize_mirroring
 check_placement -verbose
 global_connect
