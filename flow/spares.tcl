@@ -255,7 +255,7 @@ proc avts_spares_create {block centres} {
 
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
                     continue
                 }
                 if {[$mterm getName] eq "RESET_B"} {
