@@ -127,6 +127,7 @@ clean:
 include tests/checks.mk
 include tests/scan.mk
 include tests/mutants.mk
+include tests/spares.mk
 include scripts/reports.mk
 include flow/backend.mk
 include flow/views.mk

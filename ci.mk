@@ -99,6 +99,10 @@ check-floorplan-fault: $(PLACED_DB)
 	AVTS_OUTLINE_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_outline_fault.txt || true
 	grep -q '^FAIL  outline .*um2 (at most' $(REPORTS)/check_outline_fault.txt
 	grep -q '^FAIL  read_registers .*u_coef_a/u_macro/dout1\[0\] is 2[0-9][0-9]\.[0-9] um from its register' $(REPORTS)/check_outline_fault.txt
+	AVTS_SCAN_FAULT=1 openroad -exit -no_init -no_splash -db $< scripts/check_floorplan.tcl > $(REPORTS)/check_scan_fault.txt || true
+	grep -q '^FAIL  scan_chains .*spare flops are off the chains without a tied clock, such as spare_00_sdfrtp_a (core_clk)' $(REPORTS)/check_scan_fault.txt
+	victim=$$(sed -n 's/^fault: \(.*\) taken off chain 7, .*/\1/p' $(REPORTS)/check_scan_fault.txt); test -n "$$victim" && \
+	    grep '^FAIL  scan_chains .* 1 of [0-9]* scan flops are on no chain, such as ' $(REPORTS)/check_scan_fault.txt | grep -qF "such as $$victim"
 
 # Supply pins and grid continuity
 check-supplies: $(PLACED_DB)
@@ -109,24 +113,48 @@ check-supplies-fault: $(PLACED_DB)
 	grep -q '^FAIL  supply pins: 1 of' $(REPORTS)/check_supplies_fault.txt
 
 # Whole flow to GDS and views, then the sign-off and the project's own checks.
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. The own
+# checks read only the finished layout, so they run beside the sign-off
+# run. The worst-path excerpt reads the sign-off run's own reports and
+# follows it.
 
 # The own reports read the parasitics that finish extracts with the kit's
-# max and min rules. Sign-off's own SPEF names 25 nets (Yosys names with file
-# paths) that the database doesn't match, and the reports fail on that.
+# max and min rules, in the session that wrote them from the database.
 REPORT_SPEF := $(abspath $(VIEWS))
 
-signoff: finish views
+# A release run is the same run at the release bars (make release)
+SIGNOFF_FLAGS ?= --record
+
+OWN_CHECKS := latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault \
+    mutant-proofs mutant-proofs-fault pin_order_check pin_order_check-fault handoff_check handoff_check-fault \
+    spare_check spare_check-fault spare_coverage spare_coverage-fault
+
+.PHONY: own_checks release
+
+own_checks:
 	@status=0; \
-	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	for check in latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault mutant-proofs mutant-proofs-fault \
-	    pin_order_check pin_order_check-fault handoff_check handoff_check-fault; do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FLOW)/final.odb REPORT_DB=$(abspath $(FLOW))/final.odb \
 	        REPORT_SPEF_SS=$(REPORT_SPEF)/avts_slow.spef \
 	        REPORT_SPEF_FF=$(REPORT_SPEF)/avts_fast.spef \
 	        || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff: finish views
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	$(MAKE) --no-print-directory own_checks > $(REPORTS)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/avts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(REPORTS)/own_checks.log; \
+	for check in worst_paths worst_paths-fault; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 # Small layout picture of a database for runs/ (PICTURE_DB, default the placed one)
 PICTURE_DB ?= $(FLOW)/5_dpl.odb

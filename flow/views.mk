@@ -4,11 +4,12 @@ HANDOFF         ?= handoff
 HANDOFF_REPORTS ?= build/handoff
 PIN_ORDER       := $(VIEWS)/avts_pin_order.txt
 PIN_CHECK_DBS   ?= $(FLOW)/2_floorplan.odb $(FLOW)/final.odb
-HANDOFF_VIEWS   := $(VIEWS)/avts.lef $(VIEWS)/avts_slow.lib $(VIEWS)/avts_fast.lib $(PIN_ORDER)
+SPARE_MAP       := $(VIEWS)/avts_spare_map.txt
+HANDOFF_VIEWS   := $(VIEWS)/avts.lef $(VIEWS)/avts_slow.lib $(VIEWS)/avts_fast.lib $(PIN_ORDER) $(SPARE_MAP)
 
 PIN_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: views pin_order pin_order_check pin_order_check-fault handoff_check handoff_check-fault \
+.PHONY: views pin_order spare_map pin_order_check pin_order_check-fault handoff_check handoff_check-fault \
     handoff handoff_reports handoff_gray_bus handoff_latency
 
 # Abstract
@@ -29,6 +30,14 @@ $(PIN_ORDER): $(FLOW)/5_dpl.odb scripts/pin_order.tcl
 	$(call check_log,$(LOGS)/pin_order.log)
 
 pin_order: $(PIN_ORDER)
+
+# Spare map from the final database
+$(SPARE_MAP): $(FLOW)/final.odb scripts/spare_map.tcl
+	@mkdir -p $(@D) $(LOGS)
+	SPARE_MAP_OUT=$(abspath $@) $(PIN_OPENROAD) -db $(abspath $<) scripts/spare_map.tcl > $(LOGS)/spare_map.log
+	$(call check_log,$(LOGS)/spare_map.log)
+
+spare_map: $(SPARE_MAP)
 
 views: $(FLOW)/final.gds $(HANDOFF_VIEWS)
 

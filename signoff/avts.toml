@@ -142,3 +142,7 @@ built = "build/flow/views/avts_*.lib"
 [[rebuilt]]
 committed = "handoff/avts_pin_order.txt"
 built = "build/flow/views/avts_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/avts_spare_map.txt"
+built = "build/flow/views/avts_spare_map.txt"
