@@ -8,7 +8,9 @@
 # in memory only. The macros, keepouts and pins checks must then fail. With
 # AVTS_OUTLINE_FAULT=1 the die is made one row taller and the register of
 # u_coef_a dout1[0] is moved 200 um away, and the outline and read_registers
-# checks must fail.
+# checks must fail. With AVTS_SCAN_FAULT=1 the middle flop of chain 7 is cut
+# out of its chain and spare_00_sdfrtp_a is clocked from that flop's clock
+# net, and the scan_chains check must name both.
 
 set failures 0
 
@@ -494,13 +496,90 @@ proc first_stage {inst} {
     return 0
 }
 
+# A spare flop for metal-only fixes goes by its name and has its clock on
+# the LO output of a tie cell. Such flops stay off the chains.
+proc tied_spare {inst} {
+    set pin [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set driver [lindex $drivers 0]
+    return [expr {[regexp {__conb_[0-9]+$} [[[$driver getInst] getMaster] getName]] && [[$driver getMTerm] getName] eq "LO"}]
+}
+
+# Fault injection
+# The follower's scan input moves to the victim's, and the victim's scan
+# input is left open, so the chain skips the victim without a fork. A
+# database without spares gets a bare spare_00_sdfrtp_a for the second fault.
+if {[info exists ::env(AVTS_SCAN_FAULT)] && $::env(AVTS_SCAN_FAULT)} {
+    set net NULL
+    foreach name [list {scan_in[7]} {scan_in\[7\]}] {
+        if {[$block findBTerm $name] ne "NULL"} {
+            set net [[$block findBTerm $name] getNet]
+        }
+    }
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] <= 1000} {
+        set next {}
+        foreach load [loads_of $net] {
+            if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCD"} {
+                lappend next [$load getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            break
+        }
+        lappend flops [lindex $next 0]
+        set net [[[lindex $next 0] findITerm Q] getNet]
+    }
+    if {[llength $flops] < 3} {
+        puts "fault: chain 7 can't be cut, it has [llength $flops] flops"
+    } else {
+        set middle [expr {[llength $flops] / 2}]
+        set victim [lindex $flops $middle]
+        set follower [lindex $flops [expr {$middle + 1}]]
+        set chain_net [[$victim findITerm SCD] getNet]
+        [$victim findITerm SCD] disconnect
+        [$follower findITerm SCD] disconnect
+        [$follower findITerm SCD] connect $chain_net
+
+        set spare [$block findInst spare_00_sdfrtp_a]
+        if {$spare eq "NULL"} {
+            set spare [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdfrtp_1] spare_00_sdfrtp_a]
+        }
+        set pin [$spare findITerm CLK]
+        # The tie net is dont_touch, which forbids the reconnection
+        if {[$pin getNet] ne "NULL"} {
+            [$pin getNet] setDoNotTouch 0
+            $pin disconnect
+        }
+        $pin connect [[$victim findITerm CLK] getNet]
+        puts "fault: [$victim getName] taken off chain 7, spare_00_sdfrtp_a clocked from its clock net"
+    }
+}
+
 set chain_clocks {lane0_clk lane1_clk lane2_clk usb_clk hclk core_clk core_clk core_clk core_clk core_clk core_clk core_clk}
 set plain {}
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[regexp {__e?df[a-z]+_[0-9]+$} $cell]} {
-        lappend plain [$inst getName]
+        if {[tied_spare $inst]} {
+            incr spares
+        } else {
+            lappend plain [$inst getName]
+        }
     }
     if {[$inst findITerm SCD] ne "NULL"} {
         incr scan_flops
@@ -518,6 +597,7 @@ if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
 
 set problems {}
 set on_chains 0
+set chained [dict create]
 set table {}
 for {set chain 0} {$chain < 12} {incr chain} {
     set clock [lindex $chain_clocks $chain]
@@ -557,6 +637,9 @@ for {set chain 0} {$chain < 12} {incr chain} {
     }
     set length [llength $flops]
     incr on_chains $length
+    foreach inst $flops {
+        dict set chained [$inst getName] 1
+    }
     if {![regexp "^scan_out\\\\?\\\[$chain\\\\?\\\]$" $end]} {
         lappend problems "chain $chain ends at '[expr {$end eq "" ? "nothing" : $end}]' after $length flops"
     }
@@ -591,11 +674,43 @@ for {set chain 0} {$chain < 12} {incr chain} {
 if {[llength $plain]} {
     lappend problems "[llength $plain] flops without scan, such as [lindex $plain 0]"
 }
-if {$on_chains != $scan_flops} {
-    lappend problems "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
+
+# Scan flops off the chains
+set strays {}
+set loose_spares {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $chained [$inst getName]]} {
+        continue
+    }
+    if {[tied_spare $inst]} {
+        incr spares
+    } elseif {[string match spare_* [$inst getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            set clock "open clock"
+        } elseif {[clock_of $net] ne ""} {
+            set clock [clock_of $net]
+        } else {
+            set clock "net [$net getName]"
+        }
+        lappend loose_spares "[$inst getName] ($clock)"
+    } else {
+        lappend strays [$inst getName]
+    }
+}
+if {[dict size $chained] != $on_chains} {
+    lappend problems "[expr {$on_chains - [dict size $chained]}] flops stand twice on the chains"
+}
+if {[llength $strays]} {
+    set strays [lsort -dictionary $strays]
+    lappend problems "[llength $strays] of $scan_flops scan flops are on no chain, such as [join [lrange $strays 0 2] {, }]"
+}
+if {[llength $loose_spares]} {
+    set loose_spares [lsort -dictionary $loose_spares]
+    lappend problems "[llength $loose_spares] spare flops are off the chains without a tied clock, such as [join [lrange $loose_spares 0 2] {, }]"
 }
 result scan_chains [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 9] ", "] : "12 chains, $scan_flops flops, each chain in its own domain and at most 1000 long"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] ", "] : "12 chains, $on_chains flops, each chain in its own domain and at most 1000 long, $spares tied spare flops off the chains"}]
 puts "        chain  domain     flops  last flop"
 puts [join $table "\n"]
 

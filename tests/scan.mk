@@ -43,7 +43,7 @@ SCAN_SIM_FILES := tests/scan/scan_flush_tb.sv $(SCAN_KIT)/primitives.v $(SCAN_KI
 # In shift the SRAMs see random addresses and warn of every read beside a
 # write to the same word. Those warnings are kept out of the printout.
 define scan_run
-	@status=0; timeout 300 vvp -n $(1)/scan_flush.vvp +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) $$(cat $(SCAN_NETLIST)/flops.args) \
+	@status=0; timeout 300 vvp -n $(1)/scan_flush.vvp +chains=$(SCAN_CHAINS) +seed=$(SCAN_SEED) $$(cat $(3)) \
 	    > $(1)/scan_flush.log 2>&1 || status=$$?; \
 	grep -v 'simultaneously!$$' $(1)/scan_flush.log; \
 	test $$status $(2) 0
@@ -54,7 +54,7 @@ $(SCAN_BUILD)/flush/scan_flush.vvp: $(SCAN_NETLIST)/avts.v tests/scan/scan_flush
 	iverilog $(SCAN_SIM_FLAGS) -o $@ $(SCAN_SIM_FILES) $<
 
 scan-flush: $(SCAN_BUILD)/flush/scan_flush.vvp $(SCAN_CHAINS)
-	$(call scan_run,$(SCAN_BUILD)/flush,-eq)
+	$(call scan_run,$(SCAN_BUILD)/flush,-eq,$(SCAN_NETLIST)/flops.args)
 	@grep -q '^13 passed, 0 failed$$' $(SCAN_BUILD)/flush/scan_flush.log
 
 # The fault copy ties SCE of the first flop of chain 7 low, found by its name
@@ -71,8 +71,27 @@ $(SCAN_BUILD)/fault/avts.v: $(SCAN_NETLIST)/avts.v $(SCAN_CHAINS)
 $(SCAN_BUILD)/fault/scan_flush.vvp: $(SCAN_BUILD)/fault/avts.v tests/scan/scan_flush_tb.sv $(SCAN_MODEL)/stamp
 	iverilog $(SCAN_SIM_FLAGS) -o $@ $(SCAN_SIM_FILES) $<
 
-scan-flush-fault: $(SCAN_BUILD)/fault/scan_flush.vvp $(SCAN_CHAINS)
-	$(call scan_run,$(SCAN_BUILD)/fault,-ne)
+# The spare copy is written with spare_00_sdfrtp_a clocked from core_clk.
+# That flop is then no tied spare, so the census holds one scan flop more
+# than the chains, and that line alone must fail.
+$(SCAN_BUILD)/spare/avts.v: $(SCAN_NETLIST)/database.md5 tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_SPARE_FAULT=1 SCAN_DB=$(abspath $(SCAN_DB)) SCAN_OUT=$(abspath $(@D)) openroad -exit -no_init -threads 3 \
+	    -log $(@D)/write_netlist.log tests/scan/write_netlist.tcl > /dev/null
+	@! grep -E '^\[ERROR|^Error' $(@D)/write_netlist.log
+	@grep -q '^write_netlist: fault, spare_00_sdfrtp_a clocked from core_clk$$' $(@D)/write_netlist.log
+	@tail -1 $(@D)/write_netlist.log
+
+$(SCAN_BUILD)/spare/scan_flush.vvp: $(SCAN_BUILD)/spare/avts.v tests/scan/scan_flush_tb.sv $(SCAN_MODEL)/stamp
+	iverilog $(SCAN_SIM_FLAGS) -o $@ $(SCAN_SIM_FILES) $<
+
+scan-flush-fault: $(SCAN_BUILD)/fault/scan_flush.vvp $(SCAN_BUILD)/spare/scan_flush.vvp $(SCAN_CHAINS)
+	$(call scan_run,$(SCAN_BUILD)/fault,-ne,$(SCAN_NETLIST)/flops.args)
 	@grep -q '^12 passed, 1 failed$$' $(SCAN_BUILD)/fault/scan_flush.log \
 	    && grep -Eq '^ +$(SCAN_FAULT_CHAIN)  .* FAIL$$' $(SCAN_BUILD)/fault/scan_flush.log \
 	    && echo 'scan-flush-fault: the bench rejected the copy with chain $(SCAN_FAULT_CHAIN) broken'
+	$(call scan_run,$(SCAN_BUILD)/spare,-ne,$(SCAN_BUILD)/spare/flops.args)
+	@grep -q '^12 passed, 1 failed$$' $(SCAN_BUILD)/spare/scan_flush.log \
+	    && awk '/^Scan flops in the database/ { found = 1; good = $$6 + 0 == $$10 + 1 && $$NF == "FAIL" } END { exit !(found && good) }' \
+	        $(SCAN_BUILD)/spare/scan_flush.log \
+	    && echo 'scan-flush-fault: the bench rejected the copy with spare_00_sdfrtp_a on core_clk'

@@ -213,6 +213,7 @@ module scan_flush_tb;
         int    seed;
         int    scan_flops;
         int    plain_flops;
+        int    spare_flops;
         int    on_chains;
         int    passed;
         int    failed;
@@ -220,8 +221,9 @@ module scan_flush_tb;
 
         if (!$value$plusargs("chains=%s", path))
             $fatal(1, "+chains=FILE is missing");
-        if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("plain_flops=%d", plain_flops))
-            $fatal(1, "+scan_flops and +plain_flops are missing");
+        if (!$value$plusargs("scan_flops=%d", scan_flops) || !$value$plusargs("plain_flops=%d", plain_flops)
+            || !$value$plusargs("spare_flops=%d", spare_flops))
+            $fatal(1, "+scan_flops, +plain_flops or +spare_flops is missing");
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
 
@@ -269,8 +271,8 @@ module scan_flush_tb;
                          first_error[i] - length[i]);
 
         good = table_errors == 0 && plain_flops == 0 && on_chains == scan_flops;
-        $display("Scan flops in the database %0d, on the chains %0d, flops and latches without scan %0d  %s",
-                 scan_flops, on_chains, plain_flops, good ? "pass" : "FAIL");
+        $display("Scan flops in the database %0d, on the chains %0d, flops and latches without scan %0d, tied spare flops passed over %0d  %s",
+                 scan_flops, on_chains, plain_flops, spare_flops, good ? "pass" : "FAIL");
         if (good)
             passed++;
         else
