@@ -367,7 +367,8 @@ foreach clock [all_clocks] {
 }
 puts $report ""
 puts $report "clock latency with derates, extracted parasitics, ns"
-puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max skew]
+puts $report "spread is the latest late-derated less the earliest early-derated arrival at the register and SRAM clock pins, not the skew"
+puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max spread]
 foreach clock [all_clocks] {
     foreach corner {slow fast} {
         puts $report [format "%-10s %-6s %7s %7s %7s" [get_name $clock] $corner {*}[clock_latency $clock $corner]]

@@ -226,6 +226,7 @@ proc limit_text {value} {
     return [format %.3f $value]
 }
 say "latency of the rising edge at the port to each sink, late arrivals with the SDC's derates, ns"
+say "skew is the latest minus the earliest of these late latencies over the sinks of the clock, so no early derate enters it"
 say [format "%-10s %6s %6s %7s %7s %7s %7s %7s %6s %7s %7s  %s" \
     clock sinks macros min max limit skew limit "pins" slew limit result]
 foreach row $clock_rows {

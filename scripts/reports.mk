@@ -46,6 +46,14 @@ clock_report_ff:
 lane_input_report:
 	$(call run_report,lane_input_report.tcl,lane_input)
 
+# Worst path of each class in the sign-off run of record, from sign-off's own
+# session scripts replayed one mode and corner at a time
+SIGNOFF_OUT ?= build/signoff/avts
+
+.PHONY: worst_paths
+worst_paths:
+	$(call run_report,worst_paths.tcl,worst_paths,SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)))
+
 # Fault runs
 # Each report is run with bad inputs on the same database and parasitics as
 # its normal run. The target passes only when the report exits non-zero with
@@ -124,3 +132,28 @@ lane_input_report-fault: $(REPORT_FAULTS)/lane_input_fault.sdc
 	    $(REPORT_FAULTS)/lane_input_fault.txt
 	@grep -q '^lane input report: FAIL' $(REPORT_FAULTS)/lane_input_fault.txt
 	@echo 'lane_input_report-fault: the report caught the late window and the unconstrained and misclocked ports'
+
+# A copy of sign-off's timing folders in which func's setup report at the
+# slow corner gives every max delay path 1 ns more slack and shift's hold
+# report at the fast corner is missing. The sessions still replay the
+# original design and parasitics, which the copied scripts name.
+WORST_FAULT_OUT   := $(REPORT_FAULTS)/worst_paths_signoff
+WORST_FAULT_SETUP := func/ss_100C_1v60
+WORST_FAULT_HOLD  := shift/ff_n40C_1v95
+
+.PHONY: worst_paths-fault
+worst_paths-fault:
+	@rm -rf $(WORST_FAULT_OUT)
+	@for folder in $(abspath $(SIGNOFF_OUT))/timing/*/*; do \
+	    copy=$(WORST_FAULT_OUT)/timing/$$(basename $$(dirname $$folder))/$$(basename $$folder); \
+	    mkdir -p $$copy && cp $$folder/sta.tcl $$folder/setup.rpt $$folder/hold.rpt $$copy/; \
+	done
+	@awk '/^Path Group: /{group = substr($$0, 13)} group == "path delay" && /slack \((MET|VIOLATED)\)$$/{sub(/-?[0-9.]+/, sprintf("%.4f", $$1 + 1))} {print}' \
+	    $(abspath $(SIGNOFF_OUT))/timing/$(WORST_FAULT_SETUP)/setup.rpt > $(WORST_FAULT_OUT)/timing/$(WORST_FAULT_SETUP)/setup.rpt
+	@rm $(WORST_FAULT_OUT)/timing/$(WORST_FAULT_HOLD)/hold.rpt
+	$(call run_fault,worst_paths.tcl,worst_paths_fault,SIGNOFF_OUT=$(abspath $(WORST_FAULT_OUT)))
+	@grep -q '^FAIL  $(subst /, ,$(WORST_FAULT_SETUP)): group path delay worst setup slack [0-9.]* ns here, [0-9.]* ns in setup.rpt$$' \
+	    $(REPORT_FAULTS)/worst_paths_fault.txt
+	@grep -q '^FAIL  $(subst /, ,$(WORST_FAULT_HOLD)): hold.rpt unreadable (missing): ' $(REPORT_FAULTS)/worst_paths_fault.txt
+	@grep -q '^worst paths report: FAIL' $(REPORT_FAULTS)/worst_paths_fault.txt
+	@echo 'worst_paths-fault: the report caught the altered setup report and the missing hold report'
