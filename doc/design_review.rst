@@ -133,3 +133,46 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - serious
      - Same fix as S4.
      - ``reset_min``
+
+Rows E1 to E6 come from a review of the spare-cell and metal-only ECO plan
+for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - About 150 spare flops sit on no chain. The floorplan and scan check flags every flop without scan and the scan flush expects none, so CI fails as soon as the spare step is in the flow.
+     - serious
+     - The scan checks pass over flops named ``spare_*`` whose clock is tied, and still fail on any other flop without scan.
+     - floorplan and scan check, with a fault run that leaves one functional flop off its chain; scan flush on release 1.1
+   * - E2
+     - The interrupt bits of release 1.2 would sit on plain reset flops, which metal alone cannot put on a chain, so the ECO would leave functional flops without scan.
+     - serious
+     - Spare flops are sdfrtp_1 with SCD and SCE tied low. An ECO that uses one connects SCE to ``scan_en`` and splices the flop into its domain's chain.
+     - scan flush of release 1.2, with the new flops on the hclk chain (not yet run)
+   * - E3
+     - Fifty groups over about 3.3 mm2 of free core give a pitch near 258 um, so a register midway between groups lies about 258 um from one, beyond 150 um, and ECO wires grow long enough to need slew and antenna repair.
+     - serious
+     - Groups are placed by a greedy cover of the registers at 140 um reach, plus four beside each of the AHB slave, the lane front ends and the timestamp unit, so that every register is within 150 um.
+     - ``make spare_coverage`` on release 1.1's final database
+   * - E4
+     - An ECO wire to a new register input from the AHB pins starts at 0 ns of input delay, where hclk hold closed at +0.086 ns at ff, and a group had no delay cell.
+     - minor
+     - Every group has a dlygate4sd3_1, and a new flop is clocked from a register leaf driver, never from an SRAM clock buffer.
+     - hold at ff in release 1.2's sign-off (not yet run)
+   * - E5
+     - The routed flow's ECO stage runs repair steps and diode insertion, which add cells and so fail a metal-only change, and dont_touch spares refuse every connection.
+     - minor
+     - The metal-only ECO adds, removes and resizes no cell. Supplies are connected before dont_touch is set, and the ECO clears dont_touch on the spares it uses.
+     - ``frozen`` with base_layers kept, in release 1.2's sign-off (not yet run)
+   * - E6
+     - The ECO's sign-off configuration judged only the netlist. Its design, bench and rtl checks would read the old RTL, and both releases' views were compared with one committed set.
+     - minor
+     - The ECO configuration names the patched copy's design description and its own committed views. The new cause is tested inside the existing ``ahb`` run, because twelve runs are the testbench's limit.
+     - release 1.2's sign-off run (not yet run)

@@ -21,7 +21,8 @@ checks them and copies the
 abstract, the timing models and the pin order into ``handoff/``. Sign-off
 compares the committed copies with the ones just built, so they must be
 renewed whenever the layout changes. The committed copies are route9's, and
-release1 rebuilt them equal.
+release1 rebuilt them equal. The spare map is new in release 1.1, so those
+runs have none.
 
 =========================== =========== ==============================================
 View                        Committed   Contents
@@ -30,6 +31,7 @@ View                        Committed   Contents
 ``avts_slow.lib``           yes         timing model at ss_100C_1v60, library ``avts_ss_100C_1v60``
 ``avts_fast.lib``           yes         timing model at ff_n40C_1v95, library ``avts_ff_n40C_1v95``
 ``avts_pin_order.txt``      yes         pins of each edge in order, with layer and position
+``avts_spare_map.txt``      yes         every spare cell with its master, group, position and orientation
 ``final.gds``               no          layout, with the SRAM cells from the PDK
 ``avts.v``                  no          final netlist without fill, tap and decap cells
 ``avts_slow.spef``          no          parasitics with the kit's maximum RC rules
@@ -204,6 +206,42 @@ reset can't shift. With the synchronizers bypassed a reset reaches every
 flop of its domain directly, and the shift constraints time no path from
 these ports.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.1 the block carries groups of spare cells in its base
+layers, so that a later change of logic can be made in the metal masks
+alone. Every register has a group within 150 um. The Spare cells section of
+the AVTS specification gives the group, its placement and its checks. Spare
+flops are on no scan chain and in no clock tree until an ECO uses them, so
+the chains keep the lengths given above.
+
+The spare map, ``handoff/avts_spare_map.txt``, lists every spare with its
+master, group, position in um and orientation. It is committed, and
+sign-off compares it with the map of each build, so a build that moves,
+resizes or loses a spare fails. Its first line names its generator,
+``scripts/spare_map.tcl``.
+
+A metal-only ECO starts from the frozen release, whose RTL and scripts
+stay as they are. The ECO is a script run on the release's final database.
+It maps the changed logic onto spares of the nearest group and routes only
+the changed nets, and every other wire is held. It adds, removes and
+resizes no cell, so no repair step, filler or diode insertion runs. An
+antenna is mended by a change of layer or by the group's diodes, a hold
+miss by its dlygate4sd3_1 and a long wire by its buf_4. The script clears
+dont_touch on the spares it uses and moves their inputs off the tie net,
+and the unused spares stay tied.
+
+A spare flop that is used takes its clock from the nearest register leaf
+driver of its domain, never from an SRAM clock buffer, and its SCE from
+``scan_en``, and is spliced into its domain's chain. The clock report then
+shows the change at that leaf, and the chain grows by the flops added.
+Sign-off's ``frozen`` check, with ``keep`` set to base_layers, pins,
+pin_order and outline, confirms that the ECO changed metal and vias only.
+
+The first such ECO planned is release 1.2, which adds an interrupt cause
+to the hclk register interface, about two flops and a dozen gates.
+
 Estimates
 ---------
 
@@ -240,3 +278,12 @@ skew between the lanes, at +500 and -500 ppm on the lane clocks. Every word
 takes 6 cycles from the elastic-buffer read register to the east output
 register in all 56 cases, within the limit of 7. It depends on the RTL
 alone, which is frozen, so it holds for every layout.
+
+The project's own timing reports read the parasitics that the finish stage
+extracts with the kit's maximum and minimum rules
+(``build/flow/views/avts_slow.spef`` and ``avts_fast.spef``), in the same
+session as the final database, so every net of the database is annotated.
+In release 1.0, 25 net names in the sign-off SPEF did not match the
+database, because synthesis had put the checkout's absolute folder into
+them. Release 1.1's synthesis drops those names, so two checkouts of one
+commit give the same netlist.

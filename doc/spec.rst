@@ -106,6 +106,21 @@ when the synchronized write pointer differs from its read pointer. Entries are
 read straight from the lane's flops, which the synchronized pointer has
 qualified, into a 20-bit read register for each lane.
 
+The entries cross without a synchronizer of their own, and a path from an
+entry may use most of the 6 ns bound without harm. An entry is written at a
+lane edge and then held unchanged for eight lane cycles (about 108 ns), until
+the write pointer comes round to it again. The Gray copy of the pointer
+changes at the same lane edge, and the synchronized pointer shows the entry
+written two core edges later at the earliest, so no core flop acts on the
+entry before the third core edge, more than two core cycles (26.7 ns) after
+it was written. The reader is done with the entry at least one lane cycle
+before it is written again, because a lane never holds more than seven words
+(see Elastic-buffer occupancy). The bound only keeps an entry's path well
+inside the delay of the pointer's two-flop synchronizer. In release 1.0 the
+worst setup path at ss was such a path, from ``u_lane2/g_entry[2].stored[21]``
+through the lock decision to ``u_reader/g_lane[0].read_pointer[3]``, with
++0.100 ns against the bound.
+
 While draining, the reader handles each lane on its own. If the lane holds a
 tagged word, its read pointer moves to the first tagged word (discarding the
 words before it) and waits there. Otherwise the read pointer moves to the
@@ -518,3 +533,120 @@ by location into chains that each stay in one domain: one chain for each lane,
 one for usb_clk, one for hclk and seven for core_clk, of at most 1,000 flops
 each. ``test_mode`` enables every clock gate and bypasses the reset
 synchronizers. No chain ends on the first stage of a synchronizer.
+
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a later change
+of logic can be made in metal alone. They sit in groups of 17 cells with a
+tie cell of their own, and every register must lie within 150 um (x plus y)
+of a group on the final database, which keeps an ECO's wires short.
+
+Group
+~~~~~
+
+A group's cells take about 141 um2 and are placed in three rows, 20 um
+wide. They are named ``spare_NN_<suffix>``, where NN is the group number in
+two digits.
+
+============= ===== ====================== ==================================
+Cell          Count Suffixes               Use
+============= ===== ====================== ==================================
+sdfrtp_1      2     sdfrtp_a, sdfrtp_b     new register, with scan
+mux2_1        1     mux2                   logic
+nand2_1       2     nand2_a, nand2_b       logic
+nor2_1        2     nor2_a, nor2_b         logic
+inv_2         2     inv_a, inv_b           logic
+a21oi_1       1     a21oi                  logic
+o21ai_1       1     o21ai                  logic
+xor2_1        1     xor2                   logic
+buf_4         1     buf                    a long ECO wire
+dlygate4sd3_1 1     dlygate                hold on a new register input
+diode_2       2     diode_a, diode_b       antenna repair on ECO wires
+conb_1        1     tie                    ties the group's inputs
+============= ===== ====================== ==================================
+
+The conb_1 drives the group's tie nets ``spare_NN_low`` and
+``spare_NN_high``. RESET_B is tied high and every other input low (D, SCD,
+SCE and CLK of the flops, the gate inputs and the mux select), and every
+output is left open. The flops are scan flops, so that an ECO that gives
+one a function can splice it into its domain's chain in metal. Until then
+they are on no chain and in no clock tree.
+
+The gates and the tie nets are dont_touch, set after the supplies are
+connected. The flops are left free, because a dont_touch flop stops the
+tree builder. Every spare is set FIRM after legalisation, so the tree,
+repair, the ECO round and fill all leave it where it is.
+
+Number of groups
+~~~~~~~~~~~~~~~~
+
+The free standard-cell area is the core, 2,806.0 x 1,863.2 um =
+5,228,139 um2, less 1,897,943 um2 of SRAMs, about 3.33 mm2. A group reaches
+the diamond of points within r (x plus y), of area 2 r^2, and such diamonds
+tile the plane on a lattice of pitch 2r along x and r along y, with
+alternate rows offset by r. At r = 150 um a group covers 45,000 um2, so an
+ideal lattice of pitch 300 x 150 um needs 3.33 mm2 / 45,000 um2 = 74 groups,
+the first estimate of about 75.
+
+The flow places groups for a design reach of 140 um, which leaves 10 um of
+the 150 um for legalisation and the later stages. That is 39,200 um2 a group,
+or 85 groups on an ideal lattice. The free area is not one open field,
+though. It is made of the outer channels, about 70 um deep along the north
+and south edges, the 60 um channels between the columns, the lane strips
+and the read registers along every macro edge, and a narrow channel uses
+only a slice of each diamond. The greedy cover below therefore needs more
+groups than the lattice:
+
+======================================================= =================
+Figure                                                  r11a, placed
+======================================================= =================
+Registers                                               5,543
+Groups for the 140 um cover                             96
+Groups added beside the named units                     2
+Groups in all                                           98
+Cells                                                   1,666
+Area                                                    about 13,900 um2
+Share of the standard-cell area                         3.2%
+Farthest register from a group, after legalisation      142.2 um
+======================================================= =================
+
+The figures come from the placed database of run r11a.
+
+Placement
+~~~~~~~~~
+
+Groups are placed after global placement, so that they follow the registers
+where the placer left them:
+
+1. Candidate centres lie on a 20 um grid over the free standard-cell area.
+   A group must stay 8 um clear of the macros, the lane strips and the core
+   edge.
+2. A greedy cover takes the candidate that reaches the most registers not
+   yet within 140 um of a group, and repeats until every register is.
+3. Each of u_ahb (the AHB slave), u_lane0 to u_lane2 (the lane front ends)
+   and u_stamp (the timestamp unit) then gets groups, nearest to the
+   centroid of its cells first, until four lie within 200 um of that
+   centroid. A group added here stays at least 40 um from every other.
+
+The lane strips, 90 um deep at the west edge, hold no group, and their
+registers are served from beyond the strip's inner edge. Legalisation then
+settles the groups with the rest of the cells, and placement lists every
+spare with its master and position.
+
+Checks
+~~~~~~
+
+=============================== ============================================================
+Check                           Passes when
+=============================== ============================================================
+``make spare_coverage``         the farthest register is within 150 um of its nearest group, four groups lie within 200 um of each named unit's centroid, and no group is in a lane strip
+``make spare_check``            at finish, every spare on the list written after legalisation is present, of its master, in its place and tied
+floorplan and scan check        every flop is on a chain, except flops named ``spare_*`` whose clock is tied
+scan flush                      every chain shifts, with the same exception
+sign-off                        the committed spare map equals the one built
+=============================== ============================================================
+
+Each of the project's own checks has a fault run that must fail. The one
+for the scan checks leaves one functional flop off its chain, so the
+exception for spares cannot hide a real scan miss.
