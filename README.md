@@ -61,10 +61,30 @@ Each figure below names the run under `runs/` that gave it.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | release1 sign-off |
 | Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | release1 sign-off |
 
+The worst setup slack of release1, +0.100 ns at ss in both modes, is set
+by the 6 ns bound on the lane 2 to core crossing: from the elastic-buffer
+entry `u_lane2/g_entry[2].stored[21]` through the reader's lock decision to
+`u_reader/g_lane[0].read_pointer[3]`. The bound does not scale with the
+50 ns shift period, so the shift mode has the same worst path. The entry
+is stable from its write until the synchronized pointer shows it written,
+as the specification's section on the elastic-buffer reader explains. The
+worst hold slack, +0.086 ns at ff in both modes, is set by `scan_in[4]`
+into `u_coef_b/rdata0[0]` (SCD, hclk). The worst path of every class (each
+clock's register, input and output paths, each crossing bound, reset
+recovery and removal) is listed in `runs/excerpts/release1_worst_paths.txt`,
+which `make worst_paths` wrote from release1's sign-off reports.
+
 The project's own timing reports (Gray buses, clock trees, lane inputs) read
-the SPEF that finish extracts with the kit's max and min rules. Sign-off's
-own SPEF names 25 nets (Yosys names with source paths) that the database
-does not match, and the reports fail on such a file.
+the SPEF that finish extracts with the kit's max and min rules from the
+final database, in the session that has that database loaded, so every net
+is annotated and the reports can run beside the sign-off run. Sign-off
+extracts from its own export of the database, whose net names lose the
+escape before a `/`. Read with `build/flow/final.odb`, release1's sign-off
+SPEF left 74 nets unannotated: 71 nets of the gated `u_resampler/mac_clk`
+tree, whose names hold an escaped `/`, and 3 nets whose Yosys names held
+the checkout's folder. Release 1.1's synthesis writes no folder into the
+netlist, and two checkouts give equal netlists
+(`runs/excerpts/r11a_synth_checkouts.txt`).
 
 ## Tools
 
@@ -83,11 +103,14 @@ The project needs, on the PATH or at the usual places:
 |---|---|
 | `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
-| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml` and the project's own checks. From an empty `build/` it took 4 h 49 min (release1). |
+| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run. |
+| `make release` | A release run: `make signoff` at the release bars (`signoff run --release --record`), where an open item fails. Each release is one such run from an empty `build/`. |
 | `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
-| `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff and the pin order under `build/flow/views/`. |
-| `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files and the pin order into `handoff/`. |
+| `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff, the pin order and the spare map under `build/flow/views/`. |
+| `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files, the pin order and the spare map into `handoff/`. |
 | `make handoff_reports` | The Gray-bus report on routed parasitics and the video latency report, under `build/handoff/`. |
+| `make spare_check`, `make spare_coverage` | Every spare of the final database present, unresized, in its place and tied; the farthest register from its nearest spare group against 150 um, and the groups beside the AHB slave, the lane front ends and the timestamp unit. Each has a `-fault` run. |
+| `make worst_paths` | The worst path of every class in each mode, setup at ss and hold at ff, from the sign-off run's timing sessions, under `build/reports/`. |
 | `make mutant-proofs` | SymbiYosys proofs that the surviving mutants cannot change the ports, and `mutant-proofs-fault` on broken mutants. |
 
 Stages are redone when the content of their inputs changes. `THREADS`
