@@ -4,12 +4,13 @@ AVTS integration notes
 ``avts`` is delivered as one hardened sky130hd block with seven SRAM macros.
 It routes on met1 to met4 and leaves met5 to the chip. These notes are for
 the owner of the chip level and say what the chip must provide around the
-block. Figures that come from a layout name the run that gave them. Those of
-the current outline come from route9, whose final database the committed
-views were built from and which had a whole sign-off run. Release 1.0's run
-(release1), ``make signoff`` from an empty build at the release commit,
-rebuilt that database stage for stage, with equal stage reports and views,
-and ended ``SIGNOFF PASS``. route5's figures, on the earlier and larger
+block. Figures that come from a layout name the run that gave them. Release
+1.0's figures come from route9, whose final database release1 (``make
+signoff`` from an empty build at the release commit) rebuilt stage for
+stage and signed off. Release 1.1 adds spare cells, and its figures come
+from its trial run r11a, which ended ``SIGNOFF PASS`` in the working build.
+Release 1.1 is signed off only once its release run, ``make release`` from
+an empty build, has passed. route5's figures, on the earlier and larger
 outline, are kept beside them for comparison.
 
 Views
@@ -17,12 +18,12 @@ Views
 
 ``make views`` writes the GDS as ``build/flow/final.gds`` and the other
 views from the final database under ``build/flow/views``. ``make handoff``
-checks them and copies the
-abstract, the timing models and the pin order into ``handoff/``. Sign-off
-compares the committed copies with the ones just built, so they must be
-renewed whenever the layout changes. The committed copies are route9's, and
-release1 rebuilt them equal. The spare map is new in release 1.1, so those
-runs have none.
+checks them and copies the abstract, the timing models, the pin order and
+the spare map into ``handoff/``. Sign-off compares the committed copies with
+the ones just built, so they must be renewed whenever the layout changes.
+The committed copies are r11a's. Its abstract and pin order equal release
+1.0's, since the outline and pins did not move, and its timing models
+differ from release 1.0's by the new placement and routing.
 
 =========================== =========== ==============================================
 View                        Committed   Contents
@@ -168,13 +169,13 @@ every strap pin held at the ideal supply, at the power of the sign-off
 workload at tt with each SRAM taken at 5 mW. The SRAM power is not
 simulated, so the share is an estimate.
 
-======================== ================== ==================
-Figure                   route5             route9
-======================== ================== ==================
-Power, tt, workload      105.8 mW           107.9 mW
-Block drop, worst rail   0.85% (15.3 mV)    0.84% (15.2 mV)
-Left for the chip grid   1.15% (20.7 mV)    1.16% (20.8 mV)
-======================== ================== ==================
+======================== ================== ================== ==================
+Figure                   route5             route9             r11a
+======================== ================== ================== ==================
+Power, tt, workload      105.8 mW           107.9 mW           107.3 mW
+Block drop, worst rail   0.85% (15.3 mV)    0.84% (15.2 mV)    0.84% (15.2 mV)
+Left for the chip grid   1.15% (20.7 mV)    1.16% (20.8 mV)    1.16% (20.8 mV)
+======================== ================== ================== ==================
 
 The drop of the chip grid from its supply pads to the block's straps, at
 the same power, must stay within the last row.
@@ -187,7 +188,8 @@ synchronizers, and ``scan_en`` high makes every scan flop take its chain
 input. Twelve chains shift at 20 MHz, each on the clock of its domain, so
 the tester needs no lockup latches between them. The chain lengths follow
 from the flop count of each domain. Those below are from the placed
-database of route9.
+databases of route9 and r11a, which have the same chains. The spare flops
+of r11a are on no chain.
 
 ======= ========= ====== ==================================
 Chain   Clock     Flops  Ports
@@ -248,7 +250,7 @@ Estimates
 The SRAMs come with a Liberty file at the typical corner only, which every
 corner uses with a derate of 10% both ways. A timing-model pin whose arcs
 start or end at an SRAM is marked as an estimate in a comment. In the
-models built from the final database of route9 no pin is marked, because
+models built from the final databases of route9 and r11a no pin is marked, because
 every port path starts or ends at a standard-cell register, and each
 library's comment says so. The SRAM power is taken at 5 mW per macro, so
 the power and the block's IR drop rest on that figure. Everything else
@@ -266,12 +268,12 @@ Gray-bus report times each Gray-coded crossing from its launch flop to the
 first synchronizer stage on finish's parasitics at ss and ff, against 6 ns
 per bit and 2 ns between the bits of a bus.
 
-============================== ========== ===============
-Gray buses at ss               route5     route9
-============================== ========== ===============
-Slowest bit                    2.023 ns   2.093 ns
-Widest spread within a bus     0.458 ns   0.431 ns
-============================== ========== ===============
+============================== ========== =============== ===============
+Gray buses at ss               route5     route9          r11a
+============================== ========== =============== ===============
+Slowest bit                    2.023 ns   2.093 ns        1.881 ns
+Widest spread within a bus     0.458 ns   0.431 ns        0.455 ns
+============================== ========== =============== ===============
 
 The latency report simulates the RTL video path with 0 to 4 characters of
 skew between the lanes, at +500 and -500 ppm on the lane clocks. Every word

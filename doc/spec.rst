@@ -599,7 +599,7 @@ only a slice of each diamond. The greedy cover below therefore needs more
 groups than the lattice:
 
 ======================================================= =================
-Figure                                                  r11a, placed
+Figure                                                  r11a
 ======================================================= =================
 Registers                                               5,543
 Groups for the 140 um cover                             96
@@ -607,11 +607,13 @@ Groups added beside the named units                     2
 Groups in all                                           98
 Cells                                                   1,666
 Area                                                    about 13,900 um2
-Share of the standard-cell area                         3.2%
-Farthest register from a group, after legalisation      142.2 um
+Share of the routed standard-cell area                  3.0%
+Farthest register from a group, final database          142.2 um
 ======================================================= =================
 
-The figures come from the placed database of run r11a.
+The figures come from run r11a, the trial of release 1.1, whose farthest
+register was 142.2 um from its group both after legalisation and on the
+final database.
 
 Placement
 ~~~~~~~~~

@@ -19,15 +19,21 @@ clock. It is one flat level in sky130hd with seven SRAM macros and about
 `build/`: every stage from synthesis to the views, then the sign-off and the
 project's own checks, in 4 h 49 min. The run ended `SIGNOFF PASS avts: 30
 passed` (not applicable: frozen, levels, faults, record), and every own
-check passed. The record is `runs/release1.rst`, and `runs/signoff.csv`
-comes from that run.
+check passed. The record is `runs/release1.rst`. Release 1.0 stays
+buildable from its commit.
 
-With the thread counts pinned, release1 rebuilt route9's layout stage for
-stage. Its stage reports equal route9's, and its hand-off views equal the
-committed copies under `handoff/` (sign-off's `rebuilt` check). The outline
-is the final one (2,826.24 x 1,884.96 um, 5,327,349 um2), routed to 0
-markers, through the ECO round and finish. `signoff/pending` lists no open
-item. Commits after `e3b6948` change only run records and documents.
+**Release 1.1** puts spare cells into the base layers for later metal-only
+ECOs: 98 groups of 17 cells (1,666 cells), so that every register lies
+within 150 um of a group. It also mends what the review of release 1.0's
+records found: synthesis writes no checkout folder into the netlist, the
+latency spread in finish's report is no longer headed "skew", the worst
+path of every class is recorded, and `make release` runs the sign-off at
+the release bars. Its trial run, r11a, built the whole flow in the working
+build and ended `SIGNOFF PASS avts: 30 passed` (`runs/r11a.rst`), and the
+hand-off views and `runs/signoff.csv` come from it. **Release 1.1 is not
+signed off yet**: its release run, `make release` from an empty `build/`
+at the release commit, has not been made. r11a's stages took 2 h 20 min
+to the views and the sign-off run 45 min beside the own checks.
 
 route5, the last whole run before route9, was on the earlier and larger outline
 and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
@@ -38,28 +44,29 @@ ECO round in one attempt. The RTL is frozen at `0e34dd1`: a later RTL change
 names in its commit the report, review or failing test that calls for it.
 Each figure below names the run under `runs/` that gave it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | release1 sign-off, bench `workload` |
-| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 0 to 4 characters of skew, +/-500 ppm, 56 of 56 cases | release1 `make signoff` (`latency`) |
-| Setup, func and shift | not negative at ss, tt and ff | +0.100 ns (ss, both modes), +2.808 ns (tt), +3.961 ns (ff) | release1 sign-off |
-| Hold, func and shift | not negative at ss, tt and ff | +0.086 ns (ff, both modes), +0.162 ns (tt), +0.346 ns (ss) | release1 sign-off |
-| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | release1 `lane_input_report` |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns (ss, extracted) | release1 `clock_report` |
-| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns (ss, extracted) | release1 `clock_report` |
-| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns (ss, extracted) | release1 `clock_report` |
-| Clock slew at register pins (sign-off) | 150 ps at tt | 128.8 ps | release1 sign-off |
-| Slew and load (sign-off) | Liberty and 1.5 ns | no miss | release1 sign-off (`electrical`) |
-| SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | release1 `check-floorplan` |
-| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns (ss, extracted) | release1 `gray_bus_report` |
-| Static IR drop | 2% per rail | 0.84 % (15.2 mV) | release1 sign-off |
-| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | release1 sign-off |
-| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.9% with macros | release1 sign-off |
-| Routed standard-cell area | | 450,990 um2 without taps and fill | release1 sign-off |
-| Power, tt, sign-off workload | | 107.9 mW (61.2 mW of it the SRAMs at 5 mW plus Liberty) | release1 sign-off |
-| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | release1 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | release1 sign-off |
-| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | release1 sign-off |
+| Target | Limit | release1 (release 1.0) | r11a (release 1.1 trial) | From |
+|---|---|---|---|---|
+| Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | 256 | sign-off, bench `workload` |
+| Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 56 of 56 cases | 6 cycles, 56 of 56 | `latency` (0 to 4 characters of skew, +/-500 ppm) |
+| Setup, func and shift | not negative at ss, tt and ff | +0.100 ns (ss, both modes), +2.808 ns (tt), +3.961 ns (ff) | +0.242 ns (ss, func), +0.262 ns (ss, shift), +2.943 ns (tt), +4.032 ns (ff) | sign-off |
+| Hold, func and shift | not negative at ss, tt and ff | +0.086 ns (ff, both modes), +0.162 ns (tt), +0.346 ns (ss) | +0.098 ns (ff, both modes), +0.156 ns (tt), +0.347 ns (ss) | sign-off |
+| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | setup +6.257 ns (ss), hold +0.411 ns (ff) | `lane_input_report` |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns | 0.384 ns, 3.056 ns | `clock_report` (ss, extracted) |
+| Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns | at most 0.077 ns, 1.492 ns | `clock_report` (ss, extracted) |
+| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns | 0.187 ns, 0.219 ns | `clock_report` (ss, extracted) |
+| Clock slew at register pins | 150 ps at tt | 128.8 ps | 122.8 ps | sign-off |
+| Slew and load | Liberty and 1.5 ns | no miss | no miss | sign-off (`electrical`) |
+| SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | all 448 within 33.4 um | `check-floorplan` |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns | 1.881 ns, spread 0.455 ns | `gray_bus_report` (ss, extracted) |
+| Spare groups | every register within 150 um, four by each named unit | none | 98 groups, 1,666 cells; farthest register 142.2 um; 4, 7, 6, 6 and 4 groups by u_ahb, u_lane0 to u_lane2 and u_stamp | `spare_coverage` |
+| Static IR drop | 2% per rail | 0.84 % (15.2 mV) | 0.84 % (15.2 mV) | sign-off |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same | sign-off |
+| Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 45.9% with macros and taps | the same outline, 46.2% with macros, taps and spares | sign-off |
+| Routed standard-cell area | | 450,990 um2 without taps and fill | 464,136 um2, of it about 13,900 um2 of spares | sign-off |
+| Power, tt, sign-off workload | | 107.9 mW (61.2 mW of it the SRAMs at 5 mW plus Liberty) | 107.3 mW (61.2 mW of it the SRAMs) | sign-off |
+| Coverage | 90% of lines and branches | 96.4 % lines, 96.2 % branches | the same | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | the same | sign-off |
+| Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | 43,917 after synthesis, 54,557 routed with the spares | sign-off |
 
 The worst setup slack of release1, +0.100 ns at ss in both modes, is set
 by the 6 ns bound on the lane 2 to core crossing: from the elastic-buffer
