@@ -183,6 +183,17 @@ records below the table give the cause and the fix.
      - 450,990
      - `release1.rst`_
 
+   * - r11a
+     - release 1.1 trial with 98 spare groups: GDS and whole sign-off run (SIGNOFF PASS), working build
+     - +0.242 (func), +0.262 (shift), ss, sign-off
+     - 0
+     - 0.098 (ff, sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 464,136
+     - `r11a.rst`_
+
+.. _r11a.rst: r11a.rst
 .. _release1.rst: release1.rst
 .. _route9.rst: route9.rst
 

@@ -76,9 +76,14 @@ Detailed route and antenna rounds         20:47    82
 ECO round, two attempts                   21:01    13
 Finish and views                          21:06    5
 Sign-off run, 10 jobs                     21:52    45
+Own checks, beside the sign-off run       22:42    95
+Worst-path excerpt and its fault run      22:48    6
 ========================================  =======  =======
 
-The own checks ran beside the sign-off run, for the first time.
+The own checks ran beside the sign-off run for the first time. Sharing the
+cores, they took 95 minutes against release1's 42 after the sign-off run,
+so the target ended 1 h 42 min after the views, against 1 h 34 min for
+release1. Run beside each other, the two gain nothing on this machine.
 
 Routing and the ECO round
 -------------------------
@@ -117,8 +122,17 @@ Mutants, all and control        93.3%, 95.0%                    93.3%, 95.0%
 ==============================  ==============================  ==============================
 
 The spare cells add 13,900 um2, which accounts for the whole rise in cell
-area. Setup at ss improved because the worst crossing path came out
-shorter: the worst path of each class is in ``excerpts/r11a_worst_paths.txt``.
+area. Setup at ss rose from +0.100 to +0.242 ns because the elastic-buffer
+entry path into the reader, which set release1's worst slack, came out
+shorter. The worst setup path in func is now the core reset flag into lane
+2's synchronizer under the core to lane 2 bound (``u_core_reset/stage2`` to
+``u_lane2/u_core_flag_sync/stage1``, +0.242 ns), and in shift, where that
+bound is not timed, the entry ``u_lane2/g_entry[2].stored[20]`` into
+``u_reader/g_lane[2].read_pointer[3]`` (+0.262 ns). The worst hold path, in
+both modes, is a core_clk chain hop from
+``u_audio/u_jitter_reader/hist_wdata_odd[2]`` into the SCD of
+``hist_wdata_odd[16]`` (+0.098 ns at ff). The worst path of each class is in
+``excerpts/r11a_worst_paths.txt``.
 
 Own checks
 ----------
@@ -132,4 +146,27 @@ core_clk tree, ss              skew 0.384 ns, insertion 2.672 to 3.056 ns: PASS
 Lane trees, ss                 skew at most 0.077 ns, insertion at most 1.492 ns
 usb_clk, hclk trees, ss        skew 0.187 and 0.219 ns
 Gray buses                     slowest bit 1.881 ns, widest spread 0.455 ns (ss)
+Lane inputs                    setup at least +6.257 ns (ss), hold at least
+                               +0.411 ns (ff)
+Floorplan and scan             every item PASS, read registers within 33.4 um,
+                               196 tied spare flops off the chains
+Supplies                       PASS
+Scan flush                     13 passed, 0 failed, 5,543 flops on 12 chains
+Video latency                  56 passed, 0 failed
+Four-state outputs             13 passed, 0 failed
+Mutant proofs                  4 proofs passed; the broken mutants refuted
+Pin order, hand-off views      320 pins in the floorplan and final database
+                               equal the pin order; hand-off check PASS
+Spare check                    1,666 spares of 98 groups in place, unresized,
+                               3,430 inputs tied, every output open
+Spare coverage                 PASS (figures above)
+Worst paths                    PASS, every group equal to sign-off's reports
 =============================  =================================================
+
+Not run
+-------
+
+``make handoff_reports`` was not run for r11a. Its Gray-bus report is the
+same script on the same parasitics as ``gray_bus_report`` above, and its
+latency report depends on the frozen RTL alone. The release run of 1.1 has
+not been made, so nothing here shows that a clean clone rebuilds r11a.

@@ -68,6 +68,17 @@ Each figure below names the run under `runs/` that gave it.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | the same | sign-off |
 | Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | 43,917 after synthesis, 54,557 routed with the spares | sign-off |
 
+In r11a, the trial of release 1.1, the worst setup slack is +0.242 ns at
+ss in func, set by the 6 ns bound on the core to lane 2 crossing of the
+core reset flag (`u_core_reset/stage2` to
+`u_lane2/u_core_flag_sync/stage1`), and +0.262 ns in shift, set by the
+elastic-buffer entry `u_lane2/g_entry[2].stored[20]` into
+`u_reader/g_lane[2].read_pointer[3]` under the lane 2 to core bound. The
+worst hold slack, +0.098 ns at ff in both modes, is a core_clk scan-chain
+hop from `u_audio/u_jitter_reader/hist_wdata_odd[2]` into the SCD of
+`hist_wdata_odd[16]`. Every class is listed in
+`runs/excerpts/r11a_worst_paths.txt`.
+
 The worst setup slack of release1, +0.100 ns at ss in both modes, is set
 by the 6 ns bound on the lane 2 to core crossing: from the elastic-buffer
 entry `u_lane2/g_entry[2].stored[21]` through the reader's lock decision to
