@@ -733,7 +733,8 @@ puts $report [format "cells            %d (no taps), %d clock buffers and invert
 puts $report [format "cell area        %.0f um2" $cell_area]
 puts $report ""
 puts $report "clock latency at the registers and SRAM pins, with derates, ns"
-puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max skew]
+puts $report "spread is the latest late-derated less the earliest early-derated arrival, not the skew"
+puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max spread]
 foreach clock [all_clocks] {
     foreach corner {slow fast} {
         puts $report [format "%-10s %-6s %7s %7s %7s" [get_name $clock] $corner {*}[clock_latency $clock $corner]]

@@ -126,7 +126,8 @@ proc worst_slack {delay} {
 }
 
 proc latency_table {report} {
-    puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max skew]
+    puts $report "spread is the latest late-derated less the earliest early-derated arrival, not the skew"
+    puts $report [format "%-10s %-6s %7s %7s %7s" clock corner min max spread]
     foreach clock [all_clocks] {
         foreach corner {slow fast} {
             sta::redirect_string_begin
