@@ -71,8 +71,9 @@ handoff_check-fault: $(HANDOFF_VIEWS)
 	grep -q '^FAIL  avts.lef: VDD has a shape on met5' $(REPORTS)/handoff_check_fault.txt
 	grep -q '^FAIL  avts.lef: OBS on met5' $(REPORTS)/handoff_check_fault.txt
 	grep -q '^FAIL  avts_pin_order.txt: first line does not name its generator' $(REPORTS)/handoff_check_fault.txt
+	grep -q "^FAIL  avts_spare_map.txt: unreadable line 'spare_00_buf moved'" $(REPORTS)/handoff_check_fault.txt
 	grep -q '^handoff check: FAIL' $(REPORTS)/handoff_check_fault.txt
-	@echo 'handoff_check-fault: the check caught the lost hold arc, the met5 shapes and the unnamed generator'
+	@echo 'handoff_check-fault: the check caught the lost hold arc, the met5 shapes, the unnamed generator and the broken spare map line'
 
 # Committed hand-off files
 # sign-off's rebuilt check compares these with the views of the last build,

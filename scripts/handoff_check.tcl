@@ -21,8 +21,8 @@ foreach name {avts.lef avts_slow.lib avts_fast.lib avts_pin_order.txt avts_spare
 }
 
 # Fault run: the slow model loses the hold arc of lane0_data[0], the
-# abstract gets met5 on VDD and in its obstructions, and the pin order
-# loses its generator line
+# abstract gets met5 on VDD and in its obstructions, the pin order
+# loses its generator line and the spare map gets a broken line
 if {[info exists ::env(HANDOFF_FAULT)]} {
     set text [dict get $texts avts_slow.lib]
     set at [string first "pin(\"lane0_data\[0\]\") \{" $text]
@@ -37,7 +37,8 @@ if {[info exists ::env(HANDOFF_FAULT)]} {
 
     set text [dict get $texts avts_pin_order.txt]
     dict set texts avts_pin_order.txt [string range $text [expr {[string first \n $text] + 1}] end]
-    puts "fault: hold arc of lane0_data\[0\] removed, met5 added to the abstract, generator line dropped"
+    dict append texts avts_spare_map.txt "spare_00_buf moved\n"
+    puts "fault: hold arc of lane0_data\[0\] removed, met5 added to the abstract, generator line dropped, spare map line broken"
 }
 
 # Generator lines, and nothing that changes from one build to the next
