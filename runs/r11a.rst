@@ -163,6 +163,15 @@ Spare coverage                 PASS (figures above)
 Worst paths                    PASS, every group equal to sign-off's reports
 =============================  =================================================
 
+After the run
+-------------
+
+Commit ``5badde4``, after the run, changed only report lines of the
+tree and route stages (the latency spread column). A ``make`` in this build
+then reran the tree stage and global routing with them before it was
+stopped in detailed routing. Its global-route report equals r11a's line for
+line, so those stages repeat with the pinned thread counts.
+
 Not run
 -------
 

@@ -33,7 +33,11 @@ build and ended `SIGNOFF PASS avts: 30 passed` (`runs/r11a.rst`), and the
 hand-off views and `runs/signoff.csv` come from it. **Release 1.1 is not
 signed off yet**: its release run, `make release` from an empty `build/`
 at the release commit, has not been made. r11a's stages took 2 h 20 min
-to the views and the sign-off run 45 min beside the own checks.
+to the views, and the sign-off run with the own checks beside it 1 h 42 min.
+Every stage input of r11a equals that of commit `8102819`. Later commits
+change report lines, checks and documents, not the databases, so the
+release run must rebuild r11a's views, which its `rebuilt` check compares
+with the committed copies.
 
 route5, the last whole run before route9, was on the earlier and larger outline
 and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
