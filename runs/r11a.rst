@@ -50,6 +50,15 @@ database (``excerpts/r11a_spare_coverage.txt``). The farthest register is
 limit. Legalisation took 2.2 um of the 10 um margin, and the later stages
 moved nothing further.
 
+``r11a_spares.png`` shows the groups over the floorplan: SRAMs grey, lane
+strips orange, registers blue, each group a red square inside its pale red
+150 um reach diamond (x plus y), the farthest register ringed, and a 500 um
+bar under the die. ``make spare_picture`` drew it from the final database
+(``scripts/spare_outline.tcl`` and ``scripts/spare_picture.py``, added after
+the run; the picture reads the database only).
+
+.. image:: r11a_spares.png
+
 The floorplan and scan check, the scan flush and CI's checks on the
 globally placed database passed with the 196 tied spare flops off the
 chains. ``signoff run --only structure,crossings,equiv,size`` on the placed

@@ -45,3 +45,13 @@ spare_coverage-fault: $(SPARE_DB)
 	@grep -q '^FAIL  spare_[0-9]*_[a-z0-9_]* lies in the lane1 strip$$' $(REPORT_FAULTS)/spare_coverage_fault.txt
 	@grep -q '^spare coverage report: FAIL' $(REPORT_FAULTS)/spare_coverage_fault.txt
 	@echo 'spare_coverage-fault: the report caught the far registers, the bare u_stamp and the spare in a lane strip'
+
+# Picture of the spare groups over the floorplan for runs/ (SPARE_DB, default
+# the final database): outline from the database, painted by klayout
+SPARE_PICTURE ?= runs/spares.png
+.PHONY: spare_picture
+spare_picture: $(SPARE_DB)
+	@mkdir -p $(REPORTS)
+	SPARE_OUTLINE_OUT=$(abspath $(REPORTS))/spare_outline.txt $(SPARE_OPENROAD) -db $(abspath $(SPARE_DB)) \
+	    scripts/spare_outline.tcl
+	klayout -zz -rd src=$(REPORTS)/spare_outline.txt -rd dst=$(SPARE_PICTURE) -r scripts/spare_picture.py
