@@ -122,7 +122,10 @@ check-supplies-fault: $(PLACED_DB)
 # max and min rules, in the session that wrote them from the database.
 REPORT_SPEF := $(abspath $(VIEWS))
 
-# A release run is the same run at the release bars (make release)
+# make signoff writes the record (runs/signoff.csv) with --record. A release
+# run (make release) is the same run at the release bars, which compare the
+# figures with the committed record; sign-off refuses --record there, so the
+# record is always written by a run of its own.
 SIGNOFF_FLAGS ?= --record
 
 OWN_CHECKS := latency xcheck scan-flush check-floorplan check-supplies timing_reports timing_reports-fault \
@@ -154,7 +157,7 @@ signoff: finish views
 	exit $$status
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release"
 
 # Small layout picture of a database for runs/ (PICTURE_DB, default the placed one)
 PICTURE_DB ?= $(FLOW)/5_dpl.odb

@@ -126,7 +126,7 @@ The project needs, on the PATH or at the usual places:
 | `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
 | `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run. |
-| `make release` | A release run: `make signoff` at the release bars (`signoff run --release --record`), where an open item fails. Each release is one such run from an empty `build/`. |
+| `make release` | A release run: `make signoff` at the release bars (`signoff run --release`), where an open item fails and the figures must lie within 2% of the committed record `runs/signoff.csv`. Sign-off refuses `--record` in such a run, so the record comes from an earlier `make signoff`. Each release is one such run from an empty `build/`. |
 | `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
 | `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff, the pin order and the spare map under `build/flow/views/`. |
 | `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files, the pin order and the spare map into `handoff/`. |
