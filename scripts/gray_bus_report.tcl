@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] report_setup.tcl]
 set max_delay  [report_env GRAY_MAX_DELAY 6.0]
 set max_spread [report_env GRAY_MAX_SPREAD 2.0]
 set corners {ss ff}
+# GRAY_BITS=1 also lists each bit's late and early delay, ahead of its bus
+set show_bits [report_env GRAY_BITS 0]
 
 set setup [open_design $corners]
 report_header "Gray bus report" $setup
@@ -170,6 +172,10 @@ foreach corner $corners {
             if {$min_bit <= 0.0 || $max_bit < $min_bit} {
                 fail "$bus\[$bit\] at $corner: delays out of order (max [format %.3f $max_bit], min [format %.3f $min_bit])"
                 continue
+            }
+            if {$show_bits} {
+                say [format "bit    %-6s %-20s %8.3f %8.3f  %s" $corner "$bus\[$bit\]" $max_bit $min_bit \
+                    [get_full_name [get_cells -of_objects $launch_pin]]]
             }
             if {$late eq "" || $max_bit > [tcl::mathfunc::max {*}$late]} {
                 set slowest "$bus\[$bit\] from [get_full_name [get_cells -of_objects $launch_pin]]"

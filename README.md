@@ -132,6 +132,7 @@ The project needs, on the PATH or at the usual places:
 | `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files, the pin order and the spare map into `handoff/`. |
 | `make handoff_reports` | The Gray-bus report on routed parasitics and the video latency report, under `build/handoff/`. |
 | `make spare_check`, `make spare_coverage` | Every spare of the final database present, unresized, in its place and tied; the farthest register from its nearest spare group against 150 um, and the groups beside the AHB slave, the lane front ends and the timestamp unit. Each has a `-fault` run. |
+| `make spare_picture` | The spare groups with their 150 um reach, the registers, SRAMs and lane strips, and the farthest register, painted from the final database into `runs/spares.png` (`SPARE_PICTURE=` names another file). |
 | `make worst_paths` | The worst path of every class in each mode, setup at ss and hold at ff, from the sign-off run's timing sessions, under `build/reports/`. |
 | `make mutant-proofs` | SymbiYosys proofs that the surviving mutants cannot change the ports, and `mutant-proofs-fault` on broken mutants. |
 
