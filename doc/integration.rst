@@ -9,8 +9,10 @@ block. Figures that come from a layout name the run that gave them. Release
 signoff`` from an empty build at the release commit) rebuilt stage for
 stage and signed off. Release 1.1 adds spare cells, and its figures come
 from its trial run r11a, which ended ``SIGNOFF PASS`` in the working build.
-Release 1.1 is signed off only once its release run, ``make release`` from
-an empty build, has passed. route5's figures, on the earlier and larger
+Its release run, release11 (``make release`` from an empty build in a clean
+clone), rebuilt every stage report, the netlist and every hand-off view of
+r11a unchanged and signed off at the release bars, so r11a's figures are
+release 1.1's. route5's figures, on the earlier and larger
 outline, are kept beside them for comparison.
 
 Views
@@ -21,7 +23,8 @@ views from the final database under ``build/flow/views``. ``make handoff``
 checks them and copies the abstract, the timing models, the pin order and
 the spare map into ``handoff/``. Sign-off compares the committed copies with
 the ones just built, so they must be renewed whenever the layout changes.
-The committed copies are r11a's. Its abstract and pin order equal release
+The committed copies are r11a's, and release11 rebuilt each of them byte
+for byte. Its abstract and pin order equal release
 1.0's, since the outline and pins did not move, and its timing models
 differ from release 1.0's by the new placement and routing.
 
@@ -274,6 +277,12 @@ Gray buses at ss               route5     route9          r11a
 Slowest bit                    2.023 ns   2.093 ns        1.881 ns
 Widest spread within a bus     0.458 ns   0.431 ns        0.455 ns
 ============================== ========== =============== ===============
+
+The widest spread of release 1.1 is on ``fifo_write_gray``. Its launch
+flops now lie 34 to 78 um from their first synchronizer stage, against 127
+to 177 um in release 1.0, so most bits got faster while bit 5 did not; the
+spread, the latest late delay less the earliest early delay, rose with
+them (``runs/release11.rst``).
 
 The latency report simulates the RTL video path with 0 to 4 characters of
 skew between the lanes, at +500 and -500 ppm on the lane clocks. Every word

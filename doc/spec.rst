@@ -613,7 +613,8 @@ Farthest register from a group, final database          142.2 um
 
 The figures come from run r11a, the trial of release 1.1, whose farthest
 register was 142.2 um from its group both after legalisation and on the
-final database.
+final database. Release 1.1's release run, release11, placed every spare
+where r11a did (its list of placed spares is equal line for line).
 
 Placement
 ~~~~~~~~~

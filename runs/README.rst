@@ -192,7 +192,17 @@ records below the table give the cause and the fix.
      - 0 (router and sign-off DRC)
      - 464,136
      - `r11a.rst`_
+   * - release11
+     - make release from an empty build in a clean clone, release 1.1 (commit ff5f198): SIGNOFF PASS at the release bars; r11a's layout rebuilt
+     - +0.242 (func), +0.262 (shift), ss, sign-off
+     - 0
+     - 0.098 (ff, sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 464,136
+     - `release11.rst`_
 
+.. _release11.rst: release11.rst
 .. _r11a.rst: r11a.rst
 .. _release1.rst: release1.rst
 .. _route9.rst: route9.rst

@@ -22,22 +22,25 @@ passed` (not applicable: frozen, levels, faults, record), and every own
 check passed. The record is `runs/release1.rst`. Release 1.0 stays
 buildable from its commit.
 
-**Release 1.1** puts spare cells into the base layers for later metal-only
-ECOs: 98 groups of 17 cells (1,666 cells), so that every register lies
-within 150 um of a group. It also mends what the review of release 1.0's
-records found: synthesis writes no checkout folder into the netlist, the
-latency spread in finish's report is no longer headed "skew", the worst
-path of every class is recorded, and `make release` runs the sign-off at
-the release bars. Its trial run, r11a, built the whole flow in the working
-build and ended `SIGNOFF PASS avts: 30 passed` (`runs/r11a.rst`), and the
-hand-off views and `runs/signoff.csv` come from it. **Release 1.1 is not
-signed off yet**: its release run, `make release` from an empty `build/`
-at the release commit, has not been made. r11a's stages took 2 h 20 min
-to the views, and the sign-off run with the own checks beside it 1 h 42 min.
-Every stage input of r11a equals that of commit `8102819`. Later commits
-change report lines, checks and documents, not the databases, so the
-release run must rebuild r11a's views, which its `rebuilt` check compares
-with the committed copies.
+**Release 1.1** is commit `ff5f198`, and it is signed off. It puts spare
+cells into the base layers for later metal-only ECOs: 98 groups of 17
+cells (1,666 cells), so that every register lies within 150 um of a group.
+It also mends what the review of release 1.0's records found: synthesis
+writes no checkout folder into the netlist, the latency spread in finish's
+report is no longer headed "skew", the worst path of every class is
+recorded, and `make release` runs the sign-off at the release bars. Its
+run (release11) was `make release` in a clean clone with an empty
+`build/`, and ended `SIGNOFF PASS avts: 31 passed` (not applicable: frozen,
+levels, faults) at the release bars, its figures within 2% of the record
+(`runs/release11.rst`). Every own check passed. The run took two
+invocations of `make release` in that clone and build: the first, at
+`d96fa67`, built every stage from the empty build in 2 h 25 min and then
+stopped at sign-off, which refuses `--record` in a release run; the second,
+at `ff5f198` (that flag dropped from the target, nothing a stage reads
+changed), rebuilt nothing and ran the sign-off and the own checks. Every
+stage report, the netlist and every hand-off view equal those of the trial
+run r11a (`runs/r11a.rst`), which wrote `runs/signoff.csv`. Release 1.1
+stays buildable from its commit.
 
 route5, the last whole run before route9, was on the earlier and larger outline
 and ended `SIGNOFF OPEN` with clock slew and electrical misses. route6 to
@@ -48,7 +51,7 @@ ECO round in one attempt. The RTL is frozen at `0e34dd1`: a later RTL change
 names in its commit the report, review or failing test that calls for it.
 Each figure below names the run under `runs/` that gave it.
 
-| Target | Limit | release1 (release 1.0) | r11a (release 1.1 trial) | From |
+| Target | Limit | release1 (release 1.0) | release11 (release 1.1; r11a equal) | From |
 |---|---|---|---|---|
 | Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | 256 | sign-off, bench `workload` |
 | Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 56 of 56 cases | 6 cycles, 56 of 56 | `latency` (0 to 4 characters of skew, +/-500 ppm) |
@@ -57,11 +60,11 @@ Each figure below names the run under `runs/` that gave it.
 | Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.259 ns (ss), hold +0.395 ns (ff) | setup +6.257 ns (ss), hold +0.411 ns (ff) | `lane_input_report` |
 | core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.467 ns, 2.996 ns | 0.384 ns, 3.056 ns | `clock_report` (ss, extracted) |
 | Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.129 ns, 1.587 ns | at most 0.077 ns, 1.492 ns | `clock_report` (ss, extracted) |
-| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns | 0.187 ns, 0.219 ns | `clock_report` (ss, extracted) |
+| usb_clk, hclk trees | skew 0.6 ns | 0.092 ns, 0.334 ns | 0.187 ns (moved: `runs/release11.rst`), 0.219 ns | `clock_report` (ss, extracted) |
 | Clock slew at register pins | 150 ps at tt | 128.8 ps | 122.8 ps | sign-off |
 | Slew and load | Liberty and 1.5 ns | no miss | no miss | sign-off (`electrical`) |
 | SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | all 448 within 33.4 um | `check-floorplan` |
-| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns | 1.881 ns, spread 0.455 ns | `gray_bus_report` (ss, extracted) |
+| Gray buses | each bit 6 ns, bits within 2 ns | 2.093 ns, spread 0.431 ns | 1.881 ns, spread 0.455 ns (`fifo_write_gray`; why it moved: `runs/release11.rst`) | `gray_bus_report` (ss, extracted) |
 | Spare groups | every register within 150 um, four by each named unit | none | 98 groups, 1,666 cells; farthest register 142.2 um; 4, 7, 6, 6 and 4 groups by u_ahb, u_lane0 to u_lane2 and u_stamp | `spare_coverage` |
 | Static IR drop | 2% per rail | 0.84 % (15.2 mV) | 0.84 % (15.2 mV) | sign-off |
 | DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same | sign-off |
@@ -72,7 +75,7 @@ Each figure below names the run under `runs/` that gave it.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | the same | sign-off |
 | Cells | planned about 38,000, limit 76,000 | 43,968 after synthesis (MAC_LANES 2), 52,918 routed without taps and fill | 43,917 after synthesis, 54,557 routed with the spares | sign-off |
 
-In r11a, the trial of release 1.1, the worst setup slack is +0.242 ns at
+In release11 (and r11a, its trial, equal), the worst setup slack is +0.242 ns at
 ss in func, set by the 6 ns bound on the core to lane 2 crossing of the
 core reset flag (`u_core_reset/stage2` to
 `u_lane2/u_core_flag_sync/stage1`), and +0.262 ns in shift, set by the
@@ -81,7 +84,7 @@ elastic-buffer entry `u_lane2/g_entry[2].stored[20]` into
 worst hold slack, +0.098 ns at ff in both modes, is a core_clk scan-chain
 hop from `u_audio/u_jitter_reader/hist_wdata_odd[2]` into the SCD of
 `hist_wdata_odd[16]`. Every class is listed in
-`runs/excerpts/r11a_worst_paths.txt`.
+`runs/excerpts/release11_worst_paths.txt`.
 
 The worst setup slack of release1, +0.100 ns at ss in both modes, is set
 by the 6 ns bound on the lane 2 to core crossing: from the elastic-buffer
@@ -125,7 +128,7 @@ The project needs, on the PATH or at the usual places:
 |---|---|
 | `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
-| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run. |
+| `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run; release 1.1's took 2 h 25 min to the views and 1 h 39 min for the sign-off target, own checks beside the sign-off run (release11). |
 | `make release` | A release run: `make signoff` at the release bars (`signoff run --release`), where an open item fails and the figures must lie within 2% of the committed record `runs/signoff.csv`. Sign-off refuses `--record` in such a run, so the record comes from an earlier `make signoff`. Each release is one such run from an empty `build/`. |
 | `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
 | `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff, the pin order and the spare map under `build/flow/views/`. |
