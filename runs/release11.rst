@@ -153,9 +153,16 @@ release1:
   (``excerpts/release11_clock_ss.txt``). Its earliest sink is now
   ``u_pres/count_high[0]`` at 2.288 ns (release1: 2.352 ns at
   ``u_fifo/write_pointer_usb[4]``) and its latest ``u_fifo/skid_tail[9]``
-  at 2.474 ns (release1: 2.443 ns). The tree was built again over the
-  placement that the spare groups changed; why these two leaves moved
-  apart was not traced further.
+  at 2.474 ns (release1: 2.443 ns). The chains of both
+  (``excerpts/release11_usb_clk_chains.txt``, from
+  ``scripts/clock_chain.tcl``) show why: in release11 both hang on the
+  same first-level branch, ``clkbuf_1_0_``, where the tree builder put one
+  balance buffer ahead of leaf 17 (``u_pres/count_high[0]``) and two
+  ahead of leaf 10 (``u_fifo/skid_tail[9]``). Leaf 17's input is reached
+  at 2.013 ns and leaf 10's at 2.202 ns, and that 0.19 ns is the skew. In
+  release1 the earliest sinks sat on the other branch, ``clkbuf_1_1_``,
+  with no balance buffer, which arrived about as late as the two-buffer
+  leaves of ``clkbuf_1_0_``.
 - Lane input setup slack at ss fell by 2 ps, from +6.259 to +6.257 ns.
 - The widest Gray-bus spread rose from 0.431 ns (``count_gray`` in
   release1) to 0.455 ns (``fifo_write_gray``), a margin of 1.545 ns
