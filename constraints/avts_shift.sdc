@@ -66,9 +66,7 @@ set_output_delay {*}$usb_outside -min 0.0 $usb_outputs
 set_output_delay {*}$usb_outside -max 7.5 $usb_outputs
 
 # AHB-Lite (north)
-# hresetn is released in step with hclk, so it is timed as an AHB input
-# and the hclk flops get recovery and removal checks against it.
-set ahb_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp ahb_irq}]
 set hclk_outside [at_mean_arrival hclk]
 set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
@@ -90,11 +88,12 @@ foreach clock $chain_clocks {
     incr chain
 }
 
-# Asynchronous resets
+# Resets
 # The tester holds every reset input high while it shifts, since a flop in
 # reset can't shift. With the synchronizers bypassed, each port would
 # otherwise reach every flop of its domain within the 6 ns crossing bound.
-set_case_analysis 1 [get_ports {lane0_rst_n lane1_rst_n lane2_rst_n core_rst_n usb_rst_n}]
+# hresetn has no bypass and clears the hclk flops of chain 4 directly.
+set_case_analysis 1 [get_ports {lane0_rst_n lane1_rst_n lane2_rst_n core_rst_n usb_rst_n hresetn}]
 
 # Lane to core
 # Lane 0 write pointer (Gray), its buffer words, aligned and reset flags

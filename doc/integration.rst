@@ -123,9 +123,10 @@ Ports                                          Clock       func                 
 ``vid_*`` out                                  core_clk    6.7 ns                6.7 ns
 ``aud_ready``, ``usb_sof`` in                  usb_clk     0 to 7.5 ns           0 to 7.5 ns
 ``aud_*`` out                                  usb_clk     7.5 ns                7.5 ns
-``hresetn``, ``ahb_*`` in                      hclk        0 to 10 ns            0 to 10 ns
+``ahb_*`` in                                   hclk        0 to 10 ns            0 to 10 ns
 ``ahb_*`` out                                  hclk        10 ns                 10 ns
 ``scan_in[n]`` in, ``scan_out[n]`` out         chain clock 5 ns each way         20 ns each way
+``hresetn`` in                                 hclk        0 to 10 ns            held high
 ``lane*_rst_n``, ``core_rst_n``, ``usb_rst_n`` none        asynchronous          held high
 ``test_mode``                                  none        held low              held high
 ``scan_en``                                    none        held low              held high
@@ -206,10 +207,11 @@ Chain   Clock     Flops  Ports
 ======= ========= ====== ==================================
 
 The tester must hold every reset input (``core_rst_n``, ``lane0_rst_n`` to
-``lane2_rst_n``, ``usb_rst_n``) high while it shifts, because a flop in
-reset can't shift. With the synchronizers bypassed a reset reaches every
-flop of its domain directly, and the shift constraints time no path from
-these ports.
+``lane2_rst_n``, ``usb_rst_n`` and ``hresetn``) high while it shifts, because
+a flop in reset can't shift. With the synchronizers bypassed a reset reaches
+every flop of its domain directly, and ``hresetn`` always reaches the hclk
+flops of chain 4 directly, so the shift constraints time no path from these
+ports.
 
 Spare cells and metal-only ECOs
 -------------------------------

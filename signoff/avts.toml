@@ -41,10 +41,12 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds the test inputs low"
 
 # Port budgets the specification leaves to the implementation: the AHB reset
-# is timed like the AHB inputs, scan ports against their chain's clock, and
-# the functional budgets hold in the shift mode too.
+# is timed like the AHB inputs in the functional mode and held high in shift,
+# scan ports against their chain's clock, and the functional budgets hold in
+# the shift mode too.
 [[timing.port]]
 name = "hresetn"
+modes = ["func"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
