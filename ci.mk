@@ -16,7 +16,7 @@ endef
 # The RTL checks run beside the flow, each with its own share of the cores.
 # CI places globally, with scan stitched, and checks that database. The
 # checks then run side by side in four groups.
-CI_FUNCTION := model-test function latency latency-fault xcheck xcheck-fault
+CI_FUNCTION := model-test function latency latency-fault xcheck xcheck-fault shift-resets shift-resets-fault
 CI_CHECKS   := early check-floorplan check-floorplan-fault check-supplies check-supplies-fault \
     scan-flush scan-flush-fault
 CI_LAYOUT   := place-global $(CI_CHECKS)

@@ -95,3 +95,19 @@ scan-flush-fault: $(SCAN_BUILD)/fault/scan_flush.vvp $(SCAN_BUILD)/spare/scan_fl
 	    && awk '/^Scan flops in the database/ { found = 1; good = $$6 + 0 == $$10 + 1 && $$NF == "FAIL" } END { exit !(found && good) }' \
 	        $(SCAN_BUILD)/spare/scan_flush.log \
 	    && echo 'scan-flush-fault: the bench rejected the copy with spare_00_sdfrtp_a on core_clk'
+
+# Resets held in shift
+# Every reset input of design.json must be held inactive by the shift
+# constraints, since a flop in reset can't shift. The fault copy drops
+# hresetn from the case analysis, and that port alone must fail.
+.PHONY: shift-resets shift-resets-fault
+shift-resets:
+	python3 scripts/check_shift_resets.py design.json constraints/avts_shift.sdc
+
+shift-resets-fault:
+	@mkdir -p $(SCAN_BUILD)/resets
+	sed '/^set_case_analysis/s/ hresetn}/}/' constraints/avts_shift.sdc > $(SCAN_BUILD)/resets/avts_shift.sdc
+	@! python3 scripts/check_shift_resets.py design.json $(SCAN_BUILD)/resets/avts_shift.sdc > $(SCAN_BUILD)/resets/check.log
+	@cat $(SCAN_BUILD)/resets/check.log
+	@grep -q '^FAIL hresetn: ' $(SCAN_BUILD)/resets/check.log
+	@grep -q '^5 passed, 1 failed$$' $(SCAN_BUILD)/resets/check.log
