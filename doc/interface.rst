@@ -39,9 +39,9 @@ What a reset of one domain alone does:
 Reset       Effect
 =========== ==================================================================
 laneN_rst_n The lane's aligner and elastic buffer clear. The core reader sees the lane's reset flag, returns to the draining state, clears that lane's read pointer and holds it cleared while the flag is set. Video output stops (``vid_valid`` low) until the lanes lock again. The audio clock loop skips the CTS interval in which the flag was seen. The other lanes and domains keep running.
-core_rst_n  All core logic clears: reader, decoders, packet decoder, audio clock loop, jitter FIFO, history, servo, resampler, timestamp unit and the core halves of every crossing. ``vid_valid`` and ``vid_stamp_valid`` are low during the reset. Each lane holds its write pointer cleared while it sees the core flag, the usb side holds the output FIFO empty, and the hclk side answers control writes and status reads with ERROR. When the core flag falls in hclk, the hclk side sends every control register to the core again, so the core runs on the values that read-back shows.
+core_rst_n  All core logic clears: reader, decoders, packet decoder, audio clock loop, jitter FIFO, history, servo, resampler, timestamp unit and the core halves of every crossing. ``vid_valid`` and ``vid_stamp_valid`` are low during the reset. Each lane holds its write pointer cleared while it sees the core flag, the usb side holds the output FIFO empty, and the hclk side answers control writes and status reads with ERROR. A frame that is leaving the audio port can be cut. The samples already read from the macro (at most three, in the registers in front of the port) still leave, the rest of that frame is lost, and the next frame starts with ``aud_frame_start``. When the core flag falls in hclk, the hclk side sends every control register to the core again, so the core runs on the values that read-back shows.
 usb_rst_n   The presentation counter, the audio output and the usb half of the output FIFO clear; ``aud_valid`` is low. The core holds the output FIFO write pointer cleared while it sees the usb flag, discards resampler output frames, and takes no stamps (``vid_stamp_valid`` stays low) until the flag falls. SOF pulses are ignored while the flag is set.
-hresetn     The AHB slave, the control register shadows and the coefficient port clear; ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. The core keeps its control registers but sees the hclk flag and stops the resampler (as if RUN were 0). After the reset the shadows hold their reset values and are sent to the core as for a core reset.
+hresetn     The AHB slave, the control register shadows and the coefficient port clear; ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY during the reset. The coefficient memory keeps its contents. The core keeps its control registers but sees the hclk flag and stops the resampler (as if RUN were 0). After the reset the shadows hold their reset values and are sent to the core as for a core reset.
 =========== ==================================================================
 
 A transfer or a lane word in the first cycle after a domain's own reset has
@@ -74,6 +74,13 @@ boundary is found from control tokens, as the specification describes. After
 alignment the lane carries two 10-bit TMDS characters per word, the earlier in
 bits 9:0.
 
+The reader locks only at the video guard band in front of each line's active
+video, so the source must send video guard bands. A DVI 1.0 source, which
+sends none, sets ALIGNED but is never locked. The line total must also be an
+even number of characters. With an odd total every other line starts in the
+other half of a word, which ends the lock (LOCK_LOST) and loses that line, and
+the reader locks again at the next line.
+
 Video output (east, core_clk)
 -----------------------------
 
@@ -101,7 +108,10 @@ islands, and their last value during video.
 A video frame stamp is sent in the cycle in which the first pixel pair of a
 frame is in the output register, that is, the first valid cycle with
 ``vid_de`` high after a valid cycle with ``vid_vsync`` high and ``vid_de`` low.
-The first frame after a lock gets no stamp unless its VSYNC was sent. After a
+The first frame after a lock gets no stamp unless its VSYNC was sent. A VSYNC
+sent before a lock was lost, or before VIDEO_EN was cleared, still arms the
+stamp, so the first frame after the next lock is stamped at its first pixel
+pair that is sent, wherever that pair lies in the frame. After a
 lock, HSYNC and VSYNC hold their last value (0 after reset) until the next
 control or data-island character. An audio block stamp is sent in the
 cycle after the regenerated sample tick that moves a block's first sample
@@ -138,8 +148,11 @@ A sample is transferred at a rising edge of usb_clk with ``aud_valid`` and
 ``aud_ready`` both high. While ``aud_valid`` is high and ``aud_ready`` low,
 all ``aud_*`` outputs hold. ``aud_valid`` never falls without a transfer.
 Samples of a frame leave in channel order 0 to CH_COUNT-1. The block flag is
-on exactly one frame for every block start that reached the history, even
-when the resampler skips or repeats the flagged input sample.
+on one frame for every block start that reached the history, even when the
+resampler skips or repeats the flagged input sample. While frames are
+dropped, the flag waits for the first produced frame and a later block start
+takes its place, so a drop across two block starts loses a flag (DROP is
+raised).
 
 After a usb reset the core discards FIFO writes until the next frame start,
 so ``aud_*`` never shows part of a frame. Between the macro and the port sit
@@ -188,11 +201,15 @@ Wait states:
 Access                                          Wait states
 =============================================== ==========================================================================
 ID, CTRL, STEP, SERVO, OUT_RATE and IRQ_* reads none (these are hclk shadows)
-other register reads                            until the core returns a status snapshot (about four to eight hclk cycles)
-control register write                          until the core acknowledges it (about five to eight hclk cycles)
+other register reads                            four or five, until the core returns a status snapshot
+control register write                          five or six, until the core acknowledges it
+first control write after a core or hclk reset  up to 29, while the four control registers are sent to the core again
 coefficient write                               one
 coefficient read                                two
 =============================================== ==========================================================================
+
+The figures hold for core_clk at 75 MHz and hclk at 50 MHz. Where a range is
+given, the count depends on the phase of the two clocks.
 
 Address map
 -----------
@@ -219,7 +236,14 @@ Offset    Name           Type Description
 ========= ============== ==== ================================================
 
 Read-only status registers (0x008, 0x020 to 0x038) are read as one snapshot
-taken by the core in the cycle in which it sees the read request.
+taken by the core in the cycle in which it sees the read request. After a core
+reset, until the core has values for them, ACR, ACR_N, ACR_INC, BCH_ERRORS and
+FRAME_CYCLES read 0 and STEP_NOW reads 0x0100_0000.
+
+Bits that are not named read as 0, and writes to them are ignored. In the
+registers that can be written these are bits 7:4 and 31:11 of CTRL, bits 7:5,
+15:13 and 31:24 of SERVO, bits 31:24 of OUT_RATE and bits 31:8 of IRQ_STATUS
+and IRQ_ENABLE.
 
 CTRL (0x004), reset value 0x0000_0700:
 
@@ -245,7 +269,8 @@ Bits  Name       Description
 6     RS_ACTIVE  the resampler is producing frames
 ===== ========== ==============================================================
 
-IRQ_STATUS (0x00C) and IRQ_ENABLE (0x010) share the bit layout. A cause bit
+IRQ_STATUS (0x00C) and IRQ_ENABLE (0x010) share the bit layout, and both
+reset to 0 (``hresetn``). A cause bit
 is set by an event in the core and cleared by writing 1. ``ahb_irq`` is high
 while any enabled cause is set.
 
@@ -265,8 +290,8 @@ Bits  Name         Event
 SERVO (0x018), reset value 0x0020_0C06: bits 4:0 KP_SHIFT, bits 12:8
 KI_SHIFT, bits 23:16 TARGET (history distance in samples, 8 to 56).
 
-STEP (0x014), reset value 0x0100_0000 (1.0). OUT_RATE (0x01C), reset value
-0x0006_0000 (six frames per interval, 48 kHz on 125 us microframes).
+STEP (0x014), reset value 0x0100_0000 (1.0). OUT_RATE (0x01C), bits 23:0, reset
+value 0x0006_0000 (six frames per interval, 48 kHz on 125 us microframes).
 
 Coefficient window
 ------------------

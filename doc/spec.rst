@@ -260,8 +260,10 @@ this register update, with the register starting at zero::
     if feedback: parity = parity xor 0x83
 
 The eight parity bits follow the data, bit 0 first. A packet whose header
-parity fails is dropped and counts a header error. A subpacket whose parity
-fails counts a subpacket error, and its samples are replaced by zeros.
+parity fails is dropped and counts a header error. Its subpackets are not
+checked, so they count no subpacket error and raise no SUB_ERR. A subpacket
+whose parity fails counts a subpacket error, and its samples are replaced by
+zeros.
 
 Two packet types are used. An audio clock regeneration packet (HB0 = 0x01)
 carries CTS in SB1 to SB3 (bits 19:16 in SB1 bits 3:0, then SB2, then SB3) and N
@@ -368,7 +370,13 @@ samples with the audio loop's fractional phase extending W, computed modulo
     S      = saturate(integ + (e24 >>> KP_SHIFT), 0, 8.0)
 
 Updating once per ``usb_sof`` keeps the burst of frames within a
-microframe out of the step. With CTRL.STEP_HOLD set, S is STEP and integ
+microframe out of the step. With a fractional OUT_RATE (the 44.1 kHz family)
+the number of frames per microframe alternates, so D at the SOF still moves
+by up to one step (about one sample) from one microframe to the next. The
+proportional term moves S with it by up to about 2^-KP_SHIFT (0.031 at
+KP_SHIFT 5) on top of the integrator's change, so the host sets this bound
+through KP_SHIFT.
+With CTRL.STEP_HOLD set, S is STEP and integ
 follows it. At a preset, integ and S are set to 1.0 and R to
 ``(W - TARGET) << 24``, wrapped to 40 bits, where W has just been cleared.
 The integrator is held within 0 to 8.0, and it moves only while RUN and
