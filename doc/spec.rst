@@ -243,13 +243,19 @@ Packet decoder
 ~~~~~~~~~~~~~~
 
 In a data island each character time gives a TERC4 value on each lane. Lane
-0 bit 2 carries the packet header, one bit per character time, and lane 0 bit
-3 is 0 at the first character of each packet and 1 elsewhere. Lanes 1 and 2
+0 bit 2 carries the packet header, one bit per character time. Lanes 1 and 2
 carry the four subpackets: bit j of lane 1 is bit 2i of subpacket j, and bit j
 of lane 2 is bit 2i + 1, at the packet's character time i (0 to 31). The header
 is 32 bits (24 data bits HB0 to HB2 and 8 parity bits), and each subpacket is
 64 bits (56 data bits SB0 to SB6 and 8 parity bits). Bits are sent least
 significant first, byte 0 first.
+
+A source sends up to 18 packets back to back in one island, for example an ACR
+packet followed by audio sample packets. The decoder finds them by position.
+The first packet starts at the first character after the leading guard band,
+and each later one 32 character times after the one before. Lane 0 bit 3 is 0
+only at the first character of the island, so it marks no later packet and is
+not used.
 
 Parity is BCH(32,24) for the header and BCH(64,56) for each subpacket, with
 generator 1 + x^6 + x^7 + x^8, computed over the data bits in the order sent by

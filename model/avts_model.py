@@ -235,10 +235,11 @@ def audio_packet_layout1(channels, block_start):
     return Packet([0x02, 0x10 | ((1 << pairs) - 1), int(block_start)], subpackets)
 
 
-def packet_characters(packet, hsync, vsync):
+def packet_characters(packet, hsync, vsync, island_first=True):
     """The 32 character times of a packet as (lane 0, lane 1, lane 2) codes.
 
-    hsync and vsync are one value or a list of 32 values.
+    hsync and vsync are one value or a list of 32 values. Lane 0 bit 3 is low
+    on the first character only if the packet is the first of its island.
     """
     hsyncs = hsync if isinstance(hsync, list) else [hsync] * PACKET_LENGTH
     vsyncs = vsync if isinstance(vsync, list) else [vsync] * PACKET_LENGTH
@@ -246,7 +247,7 @@ def packet_characters(packet, hsync, vsync):
     subs = [packet.subpacket_bits(j) for j in range(4)]
     chars = []
     for i in range(PACKET_LENGTH):
-        lane0 = (int(i != 0) << 3) | (header[i] << 2) | (vsyncs[i] << 1) | hsyncs[i]
+        lane0 = (int(i != 0 or not island_first) << 3) | (header[i] << 2) | (vsyncs[i] << 1) | hsyncs[i]
         lane1 = sum(subs[j][2 * i] << j for j in range(4))
         lane2 = sum(subs[j][2 * i + 1] << j for j in range(4))
         chars.append((terc4_encode(lane0), terc4_encode(lane1), terc4_encode(lane2)))
@@ -353,7 +354,8 @@ def line_characters(pixels=None, vsync=0, islands=()):
         for number, packet in enumerate(packets):
             start = offset + GUARD_LENGTH + PACKET_LENGTH * number
             window = syncs[start:start + PACKET_LENGTH]
-            island += packet_characters(packet, [s[0] for s in window], [s[1] for s in window])
+            island += packet_characters(packet, [s[0] for s in window], [s[1] for s in window],
+                                        island_first=number == 0)
         for position in range(offset + length - GUARD_LENGTH, offset + length):
             hsync, vsync_now = syncs[position]
             island.append(tuple(island_guard(lane, hsync, vsync_now) for lane in range(3)))

@@ -249,6 +249,8 @@ def line_with_islands():
     assert all(chars[i][1:] == (0x0AB, 0x0AB) for i in range(19, 27))
     assert chars[27][1:] == (model.ISLAND_GUARD, model.ISLAND_GUARD)
     assert chars[27 + 2 + 64][1:] == (model.ISLAND_GUARD, model.ISLAND_GUARD)
+    first_flags = [i for i in range(29, 29 + 64) if not model.bit(model.terc4_decode(chars[i][0]), 3)]
+    assert first_flags == [29]
     sync = [i for i, entry in enumerate(decoded) if entry["hsync"]]
     assert sync == list(range(88, 132))
     assert all(entry["vsync"] == 1 for entry in decoded)

@@ -1,8 +1,9 @@
 // Data-island packet decoder.
 // Packet characters are paired so that every pair holds characters 2m and
 // 2m + 1 of one packet, which lets a packet start in either half of a word.
-// Each pair feeds the header and subpacket shift registers and their BCH
-// registers; at the last pair the packet is checked and copied to a holding
+// Packets are counted from the island's first character, 16 pairs each, and
+// every pair feeds the header and subpacket shift registers and their BCH
+// registers. At the last pair the packet is checked and copied to a holding
 // register, from which ACR values go to the audio clock loop and sample frames
 // are written to the jitter FIFO, four channel pairs per frame.
 module avts_packet_decoder (
@@ -33,14 +34,26 @@ module avts_packet_decoder (
 
     // Input register, one 12-bit character {lane2, lane1, lane0} per half
     reg  [1:0]  in_char;
+    reg  [1:0]  in_island_start;
     reg  [11:0] in_first;
     reg  [11:0] in_second;
+    reg         packet_before;
 
+    // An island starts at a packet character that follows a character of
+    // any other kind. Words that are not valid leave packet_before as it is,
+    // because the reader skips a word now and then in mid-island.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            in_char <= 2'b00;
-        else
-            in_char <= isl_valid ? isl_char : 2'b00;
+        if (!rst_n) begin
+            in_char         <= 2'b00;
+            in_island_start <= 2'b00;
+            packet_before   <= 1'b0;
+        end else begin
+            in_char            <= isl_valid ? isl_char : 2'b00;
+            in_island_start[0] <= isl_valid & isl_char[0] & ~packet_before;
+            in_island_start[1] <= isl_valid & isl_char[1] & ~isl_char[0];
+            if (isl_valid)
+                packet_before <= isl_char[1];
+        end
     end
 
     always @(posedge clk) begin
@@ -49,20 +62,25 @@ module avts_packet_decoder (
     end
 
     // Character pairing
-    // Lane 0 bit 3 is low on the first character of a packet.
+    // A character left over from an island that ended early is dropped at
+    // the next island's first character.
     reg         held_valid;
+    reg         held_start;
     reg  [11:0] held_char;
     reg         pair_valid;
-    // The sync bits (lane 0 bits 1:0) are not needed here.
+    reg         pair_island_start;
+    // Lane 0 bits 1:0 (sync) and bit 3 (low at the island's first character
+    // only) are not needed here.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [11:0] pair_early;
     reg  [11:0] pair_late;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire        first_start  = ~in_first[3];
-    wire        second_start = ~in_second[3];
+    wire        first_start  = in_island_start[0];
+    wire        second_start = in_island_start[1];
     wire        first_pairs  = in_char[0] & held_valid & ~first_start;
     wire        mid_valid    = in_char[0] ? ~first_pairs : held_valid;
+    wire        mid_start    = in_char[0] ? first_start : held_start;
     wire [11:0] mid_char     = in_char[0] ? in_first : held_char;
     wire        second_pairs = in_char[1] & mid_valid & ~second_start;
 
@@ -80,36 +98,38 @@ module avts_packet_decoder (
     end
 
     always @(posedge clk) begin
-        if (in_char[1] & ~second_pairs)
-            held_char <= in_second;
-        else
-            held_char <= mid_char;
-        if (first_pairs) begin
-            pair_early <= held_char;
-            pair_late  <= in_first;
+        if (in_char[1] & ~second_pairs) begin
+            held_char  <= in_second;
+            held_start <= second_start;
         end else begin
-            pair_early <= mid_char;
-            pair_late  <= in_second;
+            held_char  <= mid_char;
+            held_start <= mid_start;
+        end
+        if (first_pairs) begin
+            pair_early        <= held_char;
+            pair_late         <= in_first;
+            pair_island_start <= held_start;
+        end else begin
+            pair_early        <= mid_char;
+            pair_late         <= in_second;
+            pair_island_start <= mid_start;
         end
     end
 
     // Pair position in the packet
-    reg         in_packet;
+    // The index wraps from 15 to 0, so a packet that follows another in the
+    // same island starts without a marker of its own.
     reg  [3:0]  pair_index;
 
-    wire        pair_start = ~pair_early[3];
-    wire        pair_take  = pair_valid & (pair_start | in_packet);
-    wire [3:0]  index_now  = pair_start ? 4'd0 : pair_index + 4'd1;
-    wire        pair_last  = pair_take & (index_now == 4'd15);
+    wire [3:0]  index_now  = pair_island_start ? 4'd0 : pair_index + 4'd1;
+    wire        pair_start = (index_now == 4'd0);
+    wire        pair_last  = pair_valid & (index_now == 4'd15);
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            in_packet  <= 1'b0;
+        if (!rst_n)
             pair_index <= 4'd0;
-        end else if (pair_take) begin
-            in_packet  <= ~pair_last;
+        else if (pair_valid)
             pair_index <= index_now;
-        end
     end
 
     // Header and subpacket bits of this pair, earliest in bit 0
@@ -162,7 +182,7 @@ module avts_packet_decoder (
     );
 
     always @(posedge clk) begin
-        if (pair_take) begin
+        if (pair_valid) begin
             header_parity <= header_parity_next;
             sub_parity0   <= sub_parity_next0;
             sub_parity1   <= sub_parity_next1;
@@ -183,11 +203,11 @@ module avts_packet_decoder (
     reg  [47:0] sub_data3;
 
     always @(posedge clk) begin
-        if (pair_take & (index_now < 4'd12))
+        if (pair_valid & (index_now < 4'd12))
             header <= {header_bits, header[23:2]};
-        if (pair_take & (index_now < 4'd14))
+        if (pair_valid & (index_now < 4'd14))
             sub_data0 <= {sub_bits0, sub_data0[55:4]};
-        if (pair_take & (index_now < 4'd12)) begin
+        if (pair_valid & (index_now < 4'd12)) begin
             sub_data1 <= {sub_bits1, sub_data1[47:4]};
             sub_data2 <= {sub_bits2, sub_data2[47:4]};
             sub_data3 <= {sub_bits3, sub_data3[47:4]};

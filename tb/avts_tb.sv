@@ -524,6 +524,7 @@ module avts_tb;
     localparam int MAX_AUDIO_PACKETS = 4;
     int acr_every = 4;
     int acr_countdown = 1;
+    bit acr_second = 0;
     longint audio_phase = 0;
     int audio_pending = 0;
     int audio_index = 0;
@@ -563,7 +564,7 @@ module avts_tb;
     endfunction
 
     task automatic put_packet(input int slot, input logic [23:0] header, input logic [55:0] sub [4],
-                              input bit header_error, input int sub_error, input bit no_start = 0);
+                              input bit header_error, input int sub_error);
         logic [31:0] header_word;
         logic [63:0] sub_word [4];
         int base;
@@ -580,7 +581,7 @@ module avts_tb;
         end
         base = 10 + 32 * slot;
         for (int i = 0; i < 32; i++) begin
-            island_data[0][base + i] = {i != 0 || no_start, header_word[i], 2'b00};
+            island_data[0][base + i] = {slot != 0 || i != 0, header_word[i], 2'b00};
             for (int j = 0; j < 4; j++) begin
                 island_data[1][base + i][j] = sub_word[j][2 * i];
                 island_data[2][base + i][j] = sub_word[j][2 * i + 1];
@@ -595,6 +596,8 @@ module avts_tb;
     // Packets for this line's island, chosen at the start of the line
     task automatic plan_island();
         logic [55:0] sub [4];
+        logic [55:0] acr_sub [4];
+        bit acr_due;
         logic [23:0] header;
         int slot;
         int frames;
@@ -610,15 +613,20 @@ module avts_tb;
         island_frames = 0;
         island_packets = 0;
 
-        if (acr_countdown == 0) begin
+        // With acr_second set the ACR packet goes behind the first audio
+        // packet, and waits for a line that has one (layout 1 only).
+        acr_due = acr_countdown == 0 && !(acr_second && audio_pending == 0);
+        if (acr_due) begin
             for (int j = 0; j < 4; j++)
-                sub[j] = {acr_n[7:0], acr_n[15:8], 4'h0, acr_n[19:16],
-                          acr_cts[7:0], acr_cts[15:8], 4'h0, acr_cts[19:16], 8'h00};
-            put_packet(slot, 24'h000001, sub, 0, -1);
-            slot++;
+                acr_sub[j] = {acr_n[7:0], acr_n[15:8], 4'h0, acr_n[19:16],
+                              acr_cts[7:0], acr_cts[15:8], 4'h0, acr_cts[19:16], 8'h00};
             acr_countdown = acr_every - 1;
-        end else begin
+        end else if (acr_countdown > 0) begin
             acr_countdown--;
+        end
+        if (acr_due && !acr_second) begin
+            put_packet(slot, 24'h000001, acr_sub, 0, -1);
+            slot++;
         end
 
         while (audio_pending > 0 && slot < MAX_AUDIO_PACKETS + 1) begin
@@ -689,12 +697,17 @@ module avts_tb;
             end
             put_packet(slot, header, sub, header_error, sub_error);
             slot++;
+            if (acr_due && acr_second && slot == 1) begin
+                put_packet(slot, 24'h000001, acr_sub, 0, -1);
+                slot++;
+            end
         end
 
-        // A copy of the last audio packet right behind it, without the start
-        // marker. It belongs to no packet and must be ignored.
-        if (stray_packets && island_packets > 0 && $urandom_range(2, 0) == 0) begin
-            put_packet(slot, header, sub, 0, -1, 1);
+        // An audio InfoFrame right behind the audio packets, in a slot that
+        // island_data still holds. The block does not use its type, so it
+        // must be checked and ignored.
+        if (stray_packets && island_packets > 0 && slot <= MAX_AUDIO_PACKETS && $urandom_range(2, 0) == 0) begin
+            put_packet(slot, 24'h0A0184, sub, 0, -1);
             slot++;
         end
 
@@ -2801,6 +2814,20 @@ module avts_tb;
                            fill[7:0], fill_before));
     endtask
 
+    // Islands of two or three audio packets, with lane 0 bit 3 low on the
+    // island's first character only. RUN is clear and no ACR packet is sent
+    // until the frames are counted, so FILL must grow by every frame sent.
+    // The ACR packets that follow go second in their islands.
+    task automatic check_island_packets();
+        reg_write(REG_CTRL, CTRL_VIDEO_EN | CTRL_LAYOUT8 | (32'd1 << 8));
+        wait_lines(1);
+        expect_frames_taken(44, "islands of several packets");
+        expect_register(REG_BCH_ERRORS, 32'hFFFF_FFFF, 32'h0);
+        expect_irq_clear(IRQ_HDR_ERR | IRQ_SUB_ERR | IRQ_JIT_OVF, "with several packets in an island");
+        acr_second = 1;
+        acr_countdown = 0;
+    endtask
+
     task automatic test_islands();
         int valid_before;
         int syncs;
@@ -2831,8 +2858,13 @@ module avts_tb;
         island_offset_max = 81;
         acr_n = 512;
         acr_cts = 3094;
+        acr_countdown = 1 << 30;
         start_block();
+        check_island_packets();
         start_audio(CTRL_AUDIO8, SERVO_RESET, 32'h0100_0000);
+        expect_register(REG_ACR, 32'hFFFF_FFFF, 32'(acr_cts));
+        expect_register(REG_ACR_N, 32'hFFFF_FFFF, 32'(acr_n));
+        acr_second = 0;
         wait_lines(1);
 
         // Ten characters of skew must not lock. The delay goes on the lane
