@@ -257,7 +257,7 @@ Bits  Name         Event
 2     SKEW         a lock attempt found the lanes' transitions farther apart than the window
 3     HDR_ERR      a packet header failed its BCH check
 4     SUB_ERR      a subpacket failed its BCH check
-5     JIT_OVF      the jitter FIFO was full when a sample frame arrived
+5     JIT_OVF      a sample frame found the jitter FIFO full while its reader ran, and was dropped
 6     HIST_RANGE   the history distance left 1 to 64 samples
 7     DROP         an output frame was dropped for want of room
 ===== ============ ============================================================

@@ -284,16 +284,22 @@ u_jitter0 holds even channels and u_jitter1 odd channels, one 24-bit sample per
 32-bit word, with the block-start flag in bit 24 of channel 0's word. Frame f
 (0 to 127) of channel pair j sits at address ``4 * f + j`` in both macros, so
 the FIFO holds 128 frames. The packet decoder writes a frame's pairs in four
-consecutive cycles. A frame that finds the FIFO full is dropped and raises
-JIT_OVF.
+consecutive cycles.
 
 The jitter FIFO reader moves one frame into the history at each regenerated
 sample tick while RUN is set and the FIFO holds a frame. A tick with the FIFO
 empty repeats nothing and moves nothing. When the audio clock loop closes
-after a preset (see below), the FIFO is cut to eight frames below its middle,
-that is, to its newest 56 frames, so the servo starts from a known fill.
-Cutting it at the ACR packet instead would let the measuring interval add
-N / 128 frames first, which overflows at 192 kHz.
+after a preset (see below), and when RUN rises, the FIFO is cut to eight
+frames below its middle, that is, to its newest 56 frames, so the servo starts
+from a known fill.
+
+While the reader runs, a frame that finds the FIFO full is dropped and raises
+JIT_OVF. Nothing reads the FIFO before its next cut while RUN is clear, before
+the loop first closes and while it measures for a preset. In those times a
+frame that finds the FIFO full takes the place of the oldest one, and no
+JIT_OVF is raised. A preset's measuring interval brings N / 128 frames with
+the ticks stopped (192 at 192 kHz, 196 at 176.4 kHz), which is more than the
+FIFO holds, and the cut still keeps the newest 56 frames received, in order.
 
 Audio clock loop
 ~~~~~~~~~~~~~~~~
@@ -331,14 +337,27 @@ at least four cycles apart, which the jitter FIFO reader needs.
 
 An interval in which a lane 0 reset flag, a realignment or a lock change was
 seen (``acr_disturb``) is skipped: the count restarts, ``expected`` is set to
-``actual`` and the increment to INC. The first ACR packet, and any later one
-whose CTS or N differs from the last, presets the loop. Ticks stop, one whole
-interval is measured in core cycles, and then
+``actual`` and the increment to INC. The first ACR packet presets the loop,
+and so does any later one whose N differs from the last packet's or whose CTS
+lies more than 8 counts from the last. Ticks stop, one whole interval is
+measured in core cycles, and then
 ``INC = min(floor(N * 2^25 / cycles), 2^30)`` is taken from a serial divider and
 the loop closes. Closing the loop clears W, presets the servo and the read
 position and re-centres the jitter FIFO. ACR packets with CTS or N of zero, or
 whose subpacket 0 fails its parity, are ignored. ACR_VALID is set from the
 first close on.
+
+A source counts CTS in TMDS characters over 128 * Fs / N audio clocks, so CTS
+alternates between neighbouring values whenever the two clocks are not in an
+exact ratio (HDMI 1.4, audio clock regeneration). A packet with the same N
+and a nearer CTS therefore leaves the loop running. Its CTS is shown in the ACR register and becomes the length of the next interval to
+start, while the expected advance stays N / 128 samples. During a preset's
+measurement it sets the length of the intervals after the close. The bound
+passes a few counts of jitter at the smallest CTS a source sends, about
+16 800 (a 25.2 / 1.001 MHz TMDS clock with N at its lower limit of
+128 * Fs / 1500 Hz). At that CTS a change of the TMDS clock by 1 / 1001 with
+N kept moves CTS by 16 counts, so it still presets, and so does every larger
+CTS or change of rate.
 
 History and ratio servo
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,8 +3,10 @@
 // interval of TMDS characters we compare the phase with the expected advance
 // of N / 128 samples, divide the error by the interval length, and feed a
 // quarter of it into INC (frequency) and three quarters into the increment of
-// the next interval only (the counts added or dropped). A CTS or N change
-// measures one interval and presets INC = N * 2^25 / cycles.
+// the next interval only (the counts added or dropped). A new N, or a CTS more
+// than 8 counts from the last, stops the ticks, measures one interval and
+// presets INC = N * 2^25 / cycles. A nearer CTS is the source's measurement
+// jitter and only sets the length of the next interval.
 module avts_acr_loop (
     input  wire        clk,
     input  wire        rst_n,
@@ -18,6 +20,7 @@ module avts_acr_loop (
     output reg         tick,
     output reg  [7:0]  phase_top,
     output reg         preset,
+    output reg         ticks_stopped,
     output reg         acr_valid,
     output reg  [19:0] acr_cts,
     output reg  [19:0] acr_n,
@@ -65,15 +68,30 @@ module avts_acr_loop (
     wire [31:0] actual_now  = {samples_now, phase[31:8]};
 
     // ACR capture
-    wire acr_usable = acr_strobe & (acr_cts_new != 20'd0) & (acr_n_new != 20'd0);
-    wire acr_change = acr_usable & (~acr_valid & (state == STATE_IDLE)
-                    | (acr_cts_new != acr_cts) | (acr_n_new != acr_n));
+    // The rate comparison has a cycle of its own. The decoder holds the new
+    // values until the next packet, which is at least 16 cycles away.
+    wire        acr_usable = acr_strobe & (acr_cts_new != 20'd0) & (acr_n_new != 20'd0);
+    wire [20:0] cts_offset = {1'b0, acr_cts_new} - {1'b0, acr_cts} + 21'd8;
+    reg         acr_taken;
+    reg         same_rate;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            acr_taken <= 1'b0;
+        else
+            acr_taken <= acr_usable;
+    end
+
+    always @(posedge clk)
+        same_rate <= (acr_n_new == acr_n) & (cts_offset <= 21'd16);
+
+    wire acr_change = acr_taken & (~acr_valid & (state == STATE_IDLE) | ~same_rate);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acr_cts <= 20'd0;
             acr_n   <= 20'd0;
-        end else if (acr_change) begin
+        end else if (acr_taken) begin
             acr_cts <= acr_cts_new;
             acr_n   <= acr_n_new;
         end
@@ -216,6 +234,15 @@ module avts_acr_loop (
                 endcase
             end
         end
+    end
+
+    // Follows the state a cycle late, as the tick follows the increment, so
+    // no tick comes while it is set
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ticks_stopped <= 1'b1;
+        else
+            ticks_stopped <= state < STATE_RUN;
     end
 
     // Comparison data path

@@ -116,26 +116,30 @@ module avts_audio_in (
     wire        tick;
     wire [7:0]  phase_top;
     wire        preset;
+    wire        ticks_stopped;
 
     avts_acr_loop u_acr_loop (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .tmds_words  (tmds_words),
-        .acr_disturb (acr_disturb),
-        .acr_strobe  (acr_strobe),
-        .acr_cts_new (acr_cts_new),
-        .acr_n_new   (acr_n_new),
-        .tick        (tick),
-        .phase_top   (phase_top),
-        .preset      (preset),
-        .acr_valid   (acr_valid),
-        .acr_cts     (acr_cts),
-        .acr_n       (acr_n),
-        .acr_inc     (acr_inc)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .tmds_words    (tmds_words),
+        .acr_disturb   (acr_disturb),
+        .acr_strobe    (acr_strobe),
+        .acr_cts_new   (acr_cts_new),
+        .acr_n_new     (acr_n_new),
+        .tick          (tick),
+        .phase_top     (phase_top),
+        .preset        (preset),
+        .ticks_stopped (ticks_stopped),
+        .acr_valid     (acr_valid),
+        .acr_cts       (acr_cts),
+        .acr_n         (acr_n),
+        .acr_inc       (acr_inc)
     );
 
     // The FIFO re-centres at a preset and when RUN rises, so the reader
-    // never starts from a FIFO that filled while it was stopped.
+    // never starts from a FIFO that filled while it was stopped. Until then a
+    // full FIFO replaces its oldest frame, so the cut keeps the newest frames
+    // received, in order.
     reg run_before;
 
     always @(posedge clk or negedge rst_n) begin
@@ -168,6 +172,7 @@ module avts_audio_in (
         .head           (fifo_head),
         .empty          (fifo_empty),
         .recentre       (preset | run & ~run_before),
+        .replace_oldest (ticks_stopped | ~run),
         .fill           (jit_fill),
         .ev_jit_ovf     (ev_jit_ovf),
         .jitter0_en0    (jitter0_en0),

@@ -1,7 +1,9 @@
 // Jitter FIFO pointers and the port signals of u_jitter0 and u_jitter1.
 // A frame is four channel pairs at addresses 4 * f + j. The write side checks
 // room once per frame at pair 0 and moves the write pointer after pair 3, so
-// the reader never sees a frame that is half written.
+// the reader never sees a frame that is half written. While nothing reads the
+// FIFO before its next cut (replace_oldest), a full FIFO gives up its oldest
+// frame at pair 0 instead of refusing the new one.
 module avts_jitter_fifo (
     input  wire        clk,
     input  wire        rst_n,
@@ -20,6 +22,7 @@ module avts_jitter_fifo (
     output wire        empty,
 
     input  wire        recentre,
+    input  wire        replace_oldest,
     output wire [7:0]  fill,
     output reg         ev_jit_ovf,
 
@@ -52,8 +55,12 @@ module avts_jitter_fifo (
     assign rd_even = jitter0_rdata1[24:0];
     assign rd_odd  = jitter1_rdata1[23:0];
 
+    // replace_oldest is never set while a tick can start a read, so the
+    // frame replaced is never one that the reader has in flight.
     wire       first_pair = wr_valid & (wr_pair == 2'd0);
-    wire       accept     = first_pair ? ~fill[7] : frame_accepted;
+    wire       room       = ~fill[7] | replace_oldest;
+    wire       replace    = first_pair & fill[7] & replace_oldest;
+    wire       accept     = first_pair ? room : frame_accepted;
     wire       store      = wr_valid & accept;
     wire [7:0] keep_start = write_pointer - 8'd56;
 
@@ -66,13 +73,13 @@ module avts_jitter_fifo (
             ev_jit_ovf     <= 1'b0;
         end else begin
             if (first_pair)
-                frame_accepted <= ~fill[7];
-            ev_jit_ovf <= first_pair & fill[7];
+                frame_accepted <= room;
+            ev_jit_ovf <= first_pair & ~room;
             if (store & (wr_pair == 2'd3))
                 write_pointer <= write_pointer + 8'd1;
             if (recentre & (fill > 8'd56))
                 read_pointer <= keep_start;
-            else if (rd_start & ~empty)
+            else if (replace | rd_start & ~empty)
                 read_pointer <= read_pointer + 8'd1;
         end
     end

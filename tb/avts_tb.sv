@@ -521,6 +521,11 @@ module avts_tb;
     int island_packets = 0;
     int acr_n = 2048;
     int acr_cts = 12375;
+
+    // Packets carry CTS and CTS + 1 in turn, and the source then runs at
+    // CTS + 1/2, as when its audio clock is no exact ratio of the TMDS clock
+    bit acr_alternate = 0;
+    bit acr_odd = 0;
     localparam int MAX_AUDIO_PACKETS = 4;
     int acr_every = 4;
     int acr_countdown = 1;
@@ -604,6 +609,7 @@ module avts_tb;
         logic [3:0] flags;
         logic [3:0] present;
         int frame;
+        int cts_sent;
 
         island_len = 0;
         slot = 0;
@@ -611,9 +617,11 @@ module avts_tb;
         island_packets = 0;
 
         if (acr_countdown == 0) begin
+            cts_sent = acr_cts + int'(acr_alternate && acr_odd);
+            acr_odd = !acr_odd;
             for (int j = 0; j < 4; j++)
                 sub[j] = {acr_n[7:0], acr_n[15:8], 4'h0, acr_n[19:16],
-                          acr_cts[7:0], acr_cts[15:8], 4'h0, acr_cts[19:16], 8'h00};
+                          cts_sent[7:0], cts_sent[15:8], 4'h0, cts_sent[19:16], 8'h00};
             put_packet(slot, 24'h000001, sub, 0, -1);
             slot++;
             acr_countdown = acr_every - 1;
@@ -798,8 +806,8 @@ module avts_tb;
         end
 
         audio_phase += acr_n;
-        if (audio_phase >= 128 * longint'(acr_cts)) begin
-            audio_phase -= 128 * longint'(acr_cts);
+        if (audio_phase >= 128 * longint'(acr_cts) + 64 * longint'(acr_alternate)) begin
+            audio_phase -= 128 * longint'(acr_cts) + 64 * longint'(acr_alternate);
             audio_pending++;
         end
 
@@ -2638,6 +2646,99 @@ module avts_tb;
         ready_mode = 1;
         count_output_rate(6, "aud_ready high again");
         expect_register(REG_IRQ_STATUS, 32'(IRQ_DROP | IRQ_JIT_OVF | IRQ_HIST_RANGE), 32'(IRQ_DROP));
+
+        check_cts_jitter();
+        check_preset_overflow();
+    endtask
+
+    // CTS 3094 and 3095 in turn at 192 kHz, one ACR packet a line, about
+    // 0.7 of an interval. The loop must run on without a preset, so the
+    // jitter FIFO keeps its fill and the history its distance. A CTS far
+    // from the last must still preset it.
+    task automatic check_cts_jitter();
+        real ideal;
+        logic [31:0] data;
+        logic [31:0] fill;
+        logic [31:0] fill_before;
+        int shown;
+        bit seen [2];
+
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+        wait_island_gap();
+        reg_read(REG_FILL, fill_before);
+        acr_alternate = 1;
+        seen = '{0, 0};
+        repeat (8) begin
+            wait_island_gap();
+            reg_read(REG_ACR, data);
+            shown = int'(data[19:0]) - acr_cts;
+            if (shown == 0 || shown == 1)
+                seen[shown] = 1;
+            else
+                fail($sformatf("ACR reads %0d with CTS %0d and %0d sent", data[19:0], acr_cts, acr_cts + 1));
+        end
+        reg_read(REG_FILL, fill);
+        $display("FILL %08h before CTS alternates, %08h after 8 lines", fill_before, fill);
+        if (int'(fill[7:0]) > int'(fill_before[7:0]) + 4 || int'(fill[7:0]) < int'(fill_before[7:0]) - 4)
+            fail($sformatf("jitter FIFO fill went from %0d to %0d with CTS alternating", fill_before[7:0], fill[7:0]));
+        if (int'(fill[15:8]) < int'(fill_before[15:8]) - 4)
+            fail($sformatf("history distance fell from %0d to %0d with CTS alternating", fill_before[15:8], fill[15:8]));
+        if (!seen[0] || !seen[1])
+            fail("ACR did not show both CTS values sent");
+        expect_irq_clear(IRQ_JIT_OVF | IRQ_HIST_RANGE, "with CTS alternating");
+
+        // 96 kHz by CTS alone. Without a preset, INC would still be about half
+        // a step away after three intervals.
+        acr_cts = 6188;
+        reg_write(REG_OUT_RATE, matched_out_rate(1.0));
+        ideal = ideal_inc();
+        #(3.0 * real'(acr_cts) * lane_period / 2.0);
+        reg_read(REG_ACR_INC, data);
+        $display("ACR_INC %08h three intervals after CTS 6188, the source rate gives %08h", data, $rtoi(ideal));
+        if (real'(data) < 0.99 * ideal || real'(data) > 1.01 * ideal)
+            fail($sformatf("ACR_INC %08h three intervals after the change of CTS, the source rate gives %08h",
+                           data, $rtoi(ideal)));
+    endtask
+
+    // Back to 192 kHz with N 16896, 132 frames to an interval, while CTS
+    // keeps alternating, so the FIFO is full long before the loop closes. No
+    // frame may be lost, and the history after the close must hold received
+    // frames in order. STEP_HOLD at 1.0 with TARGET 8 lets the resampler
+    // check read them from the 72nd output frame after the close.
+    task automatic check_preset_overflow();
+        logic [31:0] fill;
+        real start;
+
+        rs_step = 32'h0100_0000;
+        reg_write(REG_STEP, rs_step);
+        reg_write(REG_SERVO, 32'h0008_0C06);
+        reg_write(REG_CTRL, CTRL_AUDIO8 | CTRL_VIDEO_EN | CTRL_STEP_HOLD);
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+        acr_n = 16896;
+        acr_cts = 102102;
+        reg_write(REG_OUT_RATE, matched_out_rate(1.0));
+
+        start = $realtime;
+        do begin
+            #(5000.0);
+            reg_read(REG_FILL, fill);
+        end while (fill[7:0] < 8'd120 && $realtime - start < 800000.0);
+        $display("jitter FIFO fill %0d at %0.0f us in the measuring interval", fill[7:0], ($realtime - start) / 1000.0);
+        do begin
+            #(2000.0);
+            reg_read(REG_FILL, fill);
+        end while (fill[7:0] > 8'd64 && $realtime - start < 900000.0);
+        if (fill[7:0] > 8'd64) begin
+            fail($sformatf("jitter FIFO fill %0d, the loop never closed on N %0d", fill[7:0], acr_n));
+            return;
+        end
+        $display("jitter FIFO cut to %0d at %0.0f us", fill[7:0], ($realtime - start) / 1000.0);
+        expect_irq_clear(IRQ_JIT_OVF, "over a preset of 132 frames");
+
+        rs_known = 0;
+        rs_skip = 74;
+        rs_enable = 1;
+        wait_checked(4, 600.0);
     endtask
 
     task automatic test_packets();
