@@ -71,7 +71,7 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
    * - R11
      - A step from 32 to 192 kHz fills the jitter FIFO before the filtered servo follows.
      - minor
-     - A CTS or N change presets the loop and the servo and re-centres the FIFO.
+     - A change of N, or of CTS by more than 8 counts, presets the loop and the servo and re-centres the FIFO. While the loop measures, a full FIFO gives up its oldest frame instead of the new one.
      - ``servo`` (rate change mid-stream)
    * - R12
      - The lane window read as a same-edge valid window needs a lane tree of 2.85 to 3.0 ns at ss.
