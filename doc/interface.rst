@@ -149,7 +149,8 @@ the samples in the macro only, not those three.
 
 Output frames are paced by start-of-frame. Each ``usb_sof`` adds
 ``OUT_RATE`` to a frame credit in core_clk, and the resampler starts a frame
-whenever the credit is at least one frame and it is free. A frame that finds
+whenever the credit is at least one frame, the frame's newest sample is in
+the history and the resampler is free. A frame that finds
 the output FIFO without room for all its samples is dropped whole: its credit
 is spent, the read position advances, the ``DROP`` interrupt is raised, and no
 sample of it is written. Holding ``aud_ready`` low therefore never stops the
@@ -228,7 +229,7 @@ Bits  Name       Description
 ===== ========== ==============================================================
 0     RUN        1 starts the audio path: jitter FIFO reader, servo and resampler
 1     VIDEO_EN   1 lets locked words out on the video port; 0 holds vid_valid low
-2     STEP_HOLD  1 freezes the servo and uses STEP as the resampler step
+2     STEP_HOLD  1 freezes the servo's step and uses STEP as the resampler step
 3     LAYOUT8    1: eight-channel audio sample packets (layout 1); 0: two-channel (layout 0)
 10:8  CH_LAST    channel count minus one (0 to 7)
 ===== ========== ==============================================================
@@ -258,7 +259,7 @@ Bits  Name         Event
 3     HDR_ERR      a packet header failed its BCH check
 4     SUB_ERR      a subpacket failed its BCH check
 5     JIT_OVF      the jitter FIFO was full when a sample frame arrived
-6     HIST_RANGE   the history distance left 1 to 64 samples
+6     HIST_RANGE   a frame started with the history distance above 64 samples, or a ``usb_sof`` found a frame waiting for its sample
 7     DROP         an output frame was dropped for want of room
 ===== ============ ============================================================
 

@@ -369,12 +369,29 @@ samples with the audio loop's fractional phase extending W, computed modulo
 
 Updating once per ``usb_sof`` keeps the burst of frames within a
 microframe out of the step. With CTRL.STEP_HOLD set, S is STEP and integ
-follows it. At a preset, integ and S are set to 1.0 and R to
+follows it, while D is still taken at every ``usb_sof`` and shown in FILL.
+At a preset, integ and S are set to 1.0 and R to
 ``(W - TARGET) << 24``, wrapped to 40 bits, where W has just been cleared.
 The integrator is held within 0 to 8.0, and it moves only while RUN and
-ACR_VALID are set. ``W - n`` is taken modulo 2^16, and HIST_RANGE is raised
-when a frame starts, or is dropped, with ``W - n`` outside 1 to 64. The frame
-still starts, because only a fault upstream can take the distance that far.
+ACR_VALID are set.
+
+A preset starts a new epoch of the history, and an entry that has not been
+written in the current epoch counts as zero. Until W reaches 128, ``n`` is
+read as a signed number and tap k of a frame takes a zero sample when
+``n - k`` is negative. For example, the first frame after a preset with
+TARGET 8 has ``n = -8`` and is silent, and the frame at ``n = 5`` uses only
+``x[5]`` to ``x[0]``. Once W has reached 128, every entry holds a sample of
+the epoch and no tap is zeroed, so the wrap of W and R to 16 bits needs no
+care.
+
+``W - n`` is taken modulo 2^16. A frame waits while its newest sample is not
+yet whole in the history, that is while ``W - n`` is 0 or negative, or is 1
+with that sample still being written. R therefore never passes W on a clean link,
+whatever TARGET and the rate, although the frames of a microframe still start
+in a burst. HIST_RANGE is raised when a frame starts, or is dropped, with
+``W - n`` above 64 (the frame still starts, because only a fault upstream
+can take the distance that far), and when a ``usb_sof`` finds a frame waiting
+for its sample, which means that the history ran dry for a whole microframe.
 
 Resampler
 ~~~~~~~~~
@@ -389,7 +406,7 @@ is interpolated between phases p and p + 1::
 
 and each channel's output is::
 
-    acc = sum over k of x[n - k] * c_k         (48-bit signed)
+    acc = sum over k of x[n - k] * c_k         (48-bit signed, x zero outside the epoch)
     y   = saturate24((acc + 2^14) >>> 15)
 
 Samples are 24-bit and coefficients Q1.15, so a coefficient of 0x7FFF passes a
@@ -415,6 +432,11 @@ due, and otherwise stalls one cycle.
 Each lane's multiplier has two register stages, and its accumulator is a
 single-cycle 48-bit loop that loads the product at tap 0 and adds it at the
 other taps. Finished channels are written to the output FIFO in channel order.
+The pacer gives each frame its tap limit, the last tap whose sample lies in
+the epoch (63 once W has reached 128, -1 for a silent frame). A counter
+loaded with the limit at tap 0 of each pass counts down with the taps, and
+its sign bit follows the read through the pipeline and zeroes the sample at
+the lane input.
 
 The resampler is idle while RUN is clear or the hclk reset flag is set. When
 RUN is cleared it finishes the frame in progress and then sets STOPPED.
@@ -425,10 +447,11 @@ Output pacing
 Each usb_sof (seen in core_clk through its toggle) adds OUT_RATE (Q8.16) to a
 frame credit, which saturates just below 2,048 frames and is cleared while RUN
 or ACR_VALID is low. A frame starts when the resampler is free, RUN and
-ACR_VALID are set and the credit is at least 1.0, and the credit then drops by
-1.0. A frame that would not fit in the output FIFO (fewer free entries than
-CH_COUNT, counting samples started but not yet written) is dropped whole, as
-the interface document describes. The block flag is put on the first produced
+ACR_VALID are set, the credit is at least 1.0 and the frame's newest sample is
+in the history, and the credit then drops by 1.0. A frame that would not fit
+in the output FIFO (fewer free entries than CH_COUNT, counting samples
+started but not yet written) is dropped whole, as the interface document
+describes. The block flag is put on the first produced
 frame that starts with ``n`` at or past the pending block position, and the
 pending position is then cleared, so a skipped or repeated flagged sample
 still gives exactly one flagged frame. FRAME_CYCLES is taken at a frame start

@@ -590,7 +590,8 @@ def simulate_audio_clock(ppm, seconds=4.0, n=6144, cts=74250, servo=SERVO_RESET,
     Time runs in core cycles. The loop ticks at each carry of its phase
     accumulator, and the jitter FIFO, history count W, read position R and
     servo follow the specification's equations. The FIFO is cut to 56 frames
-    and the servo preset when the loop closes after the first ACR packet.
+    and the servo preset when the loop closes after the first ACR packet. A
+    frame waits while its newest sample is not yet in the history.
     update chooses when the servo runs: at each usb_sof ("sof") or at each
     output frame start ("frame"). offset moves the preset read position back
     by that many samples, so the servo starts with an error to remove.
@@ -661,7 +662,8 @@ def simulate_audio_clock(ppm, seconds=4.0, n=6144, cts=74250, servo=SERVO_RESET,
         next_tick = now + max(1, -(-((emitted + 1) * (1 << 32) - position) // inc))
         next_source = arrival(source_index)
         next_sof = cycle(sof_index * sof_time)
-        next_frame = max(busy_until, now) if credit >= (1 << 16) else end
+        waiting = to_signed(written - (read >> 24), 16) < 1
+        next_frame = max(busy_until, now) if credit >= (1 << 16) and not waiting else end
         moment = min(next_tick, next_source, next_sof, next_frame, next_interval, end)
         position += inc * (moment - now)
         now = moment
@@ -677,6 +679,8 @@ def simulate_audio_clock(ppm, seconds=4.0, n=6144, cts=74250, servo=SERVO_RESET,
                 fifo += 1
         if now == next_sof:
             sof_index += 1
+            if credit >= (1 << 16) and waiting:
+                result.hist_range += 1
             credit += out_rate
             if update == "sof":
                 integ, step = servo_update()
@@ -688,13 +692,13 @@ def simulate_audio_clock(ppm, seconds=4.0, n=6144, cts=74250, servo=SERVO_RESET,
             error = expected - actual
             inc += error >> 12
             position += (error << 8) >> 4
-        if now == next_frame and credit >= (1 << 16):
+        if now == next_frame and credit >= (1 << 16) and not waiting:
             credit -= 1 << 16
             busy_until = now + frame_cycles
             if update == "frame":
                 integ, step = servo_update()
             history = to_signed(written - (read >> 24), 16)
-            if not 1 <= history <= 64:
+            if history > 64:
                 result.hist_range += 1
             result.history.append((now / core_hz, history))
             read = (read + step) % (1 << 40)

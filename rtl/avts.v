@@ -290,6 +290,7 @@ module avts #(
     wire [6:0]  frame_n;
     wire [4:0]  frame_phase;
     wire [7:0]  frame_frac;
+    wire [6:0]  frame_limit;
     wire        frame_block;
     wire [2:0]  frame_ch_last;
     wire        aud_stamp_req;
@@ -374,6 +375,7 @@ module avts #(
         .frame_n         (frame_n),
         .frame_phase     (frame_phase),
         .frame_frac      (frame_frac),
+        .frame_limit     (frame_limit),
         .frame_block     (frame_block),
         .frame_ch_last   (frame_ch_last),
         .aud_stamp_req   (aud_stamp_req),
@@ -465,6 +467,7 @@ module avts #(
         .frame_n          (frame_n),
         .frame_phase      (frame_phase),
         .frame_frac       (frame_frac),
+        .frame_limit      (frame_limit),
         .frame_block      (frame_block),
         .frame_ch_last    (frame_ch_last),
         .rs_ready         (rs_ready),

@@ -50,6 +50,7 @@ module avts_audio_in (
     output wire [6:0]  frame_n,
     output wire [4:0]  frame_phase,
     output wire [7:0]  frame_frac,
+    output wire [6:0]  frame_limit,
     output wire        frame_block,
     output wire [2:0]  frame_ch_last,
 
@@ -187,6 +188,7 @@ module avts_audio_in (
     );
 
     wire [15:0] write_count;
+    wire        writing;
     wire        block_pending;
     wire [15:0] block_position;
     wire        block_taken;
@@ -209,6 +211,7 @@ module avts_audio_in (
         .hist_wdata_even (hist_wdata_even),
         .hist_wdata_odd  (hist_wdata_odd),
         .write_count     (write_count),
+        .writing         (writing),
         .aud_stamp_req   (aud_stamp_req),
         .block_pending   (block_pending),
         .block_position  (block_position),
@@ -246,6 +249,7 @@ module avts_audio_in (
         .step           (step_now),
         .preset         (preset),
         .write_count    (write_count),
+        .writing        (writing),
         .target         (target),
         .block_pending  (block_pending),
         .block_position (block_position),
@@ -257,6 +261,7 @@ module avts_audio_in (
         .frame_n        (frame_n),
         .frame_phase    (frame_phase),
         .frame_frac     (frame_frac),
+        .frame_limit    (frame_limit),
         .frame_block    (frame_block),
         .frame_ch_last  (frame_ch_last),
         .read_top       (read_top),

@@ -1,9 +1,11 @@
 // Output frame pacer.
 // Each start-of-frame adds OUT_RATE to a frame credit, and a frame goes to the
-// resampler when the credit holds a whole frame and the resampler is ready.
-// The read position R moves by the step after every frame, produced or
-// dropped. A frame whose samples would not fit in the output FIFO, counting
-// the samples of frames still being computed, is dropped whole.
+// resampler when the credit holds a whole frame, its newest sample is in the
+// history and the resampler is ready. The read position R moves by the step
+// after every frame, produced or dropped. A frame whose samples would not fit
+// in the output FIFO, counting the samples of frames still being computed, is
+// dropped whole. Each frame carries its tap limit, which zeroes the taps that
+// reach back before the first sample written since the last preset.
 module avts_frame_pacer (
     input  wire        clk,
     input  wire        rst_n,
@@ -16,6 +18,7 @@ module avts_frame_pacer (
     input  wire [31:0] step,
     input  wire        preset,
     input  wire [15:0] write_count,
+    input  wire        writing,
     input  wire [7:0]  target,
     input  wire        block_pending,
     input  wire [15:0] block_position,
@@ -28,6 +31,7 @@ module avts_frame_pacer (
     output reg  [6:0]  frame_n,
     output reg  [4:0]  frame_phase,
     output reg  [7:0]  frame_frac,
+    output reg  [6:0]  frame_limit,
     output reg         frame_block,
     output reg  [2:0]  frame_ch_last,
 
@@ -47,6 +51,7 @@ module avts_frame_pacer (
     reg  [4:0]  outstanding;
     reg  [1:0]  written;
     reg         frame_ready;
+    reg         frame_held;
     reg         room;
     reg         out_of_range;
 
@@ -111,32 +116,63 @@ module avts_frame_pacer (
     end
 
     // Next frame, prepared one cycle ahead
-    // frame_ready stays low for the cycle after a start while R moves.
-    wire [15:0] newest   = position[39:24];
-    wire [15:0] past     = newest - block_position;
-    wire        reached  = past < 16'h8000;
-    wire [15:0] distance = write_count - newest;
+    // frame_ready stays low for the cycle after a start while R moves. A frame
+    // waits while W - n is zero or negative, and while n is the sample still
+    // being written, because the resampler reads n within a few cycles.
+    wire [15:0] newest    = position[39:24];
+    wire [15:0] past      = newest - block_position;
+    wire        reached   = past < 16'h8000;
+    wire [15:0] distance  = write_count - newest;
+    wire        unwritten = distance[15] | (distance == 16'd0) | (distance == 16'd1) & writing;
+    wire        frame_due = run & acr_valid & (credit[27:16] != 12'd0) & ~go & ~preset;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_ready  <= 1'b0;
+            frame_held   <= 1'b0;
             frame_block  <= 1'b0;
             out_of_range <= 1'b0;
         end else begin
-            frame_ready  <= run & acr_valid & (credit[27:16] != 12'd0) & ~go & ~preset;
+            frame_ready  <= frame_due & ~unwritten;
+            frame_held   <= frame_due & unwritten;
             frame_block  <= block_pending & reached;
-            out_of_range <= (distance == 16'd0) | (distance > 16'd64);
+            out_of_range <= distance > 16'd64;
         end
     end
+
+    // History epoch
+    // Set once W reaches 128, when every history entry holds a sample of this
+    // epoch. Until then n is read as signed, and taps past n are zeroed.
+    reg epoch_full;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            epoch_full <= 1'b0;
+        else if (preset)
+            epoch_full <= 1'b0;
+        else if (write_count[15:7] != 9'd0)
+            epoch_full <= 1'b1;
+    end
+
+    // Tap limit: the last tap k with n - k at or after sample 0, or -1
+    wire all_taps = epoch_full | ~newest[15] & (newest[14:0] >= 15'd63);
 
     always @(posedge clk) begin
         frame_n       <= position[30:24];
         frame_phase   <= position[23:19];
         frame_frac    <= position[18:11];
         frame_ch_last <= ch_last;
+        if (all_taps)
+            frame_limit <= 7'd63;
+        else if (newest[15])
+            frame_limit <= 7'h7f;
+        else
+            frame_limit <= {1'b0, newest[5:0]};
     end
 
     // Status and events
+    // A start-of-frame that finds a frame held for its sample means that the
+    // history ran dry for a whole microframe.
     reg        started;
     reg        waiting;
     reg [15:0] since_start;
@@ -163,7 +199,7 @@ module avts_frame_pacer (
             end
             stopped       <= ~run & ~frame_ready & (outstanding == 5'd0) & (written == 2'd0);
             rs_active     <= run & (rs_active | go);
-            ev_hist_range <= go & out_of_range;
+            ev_hist_range <= go & out_of_range | sof_pulse & frame_held;
             ev_drop       <= drop;
         end
     end

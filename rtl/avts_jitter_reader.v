@@ -26,6 +26,7 @@ module avts_jitter_reader (
     output reg  [31:0] hist_wdata_odd,
 
     output reg  [15:0] write_count,
+    output wire        writing,
     output reg         aud_stamp_req,
     output reg         block_pending,
     output reg  [15:0] block_position,
@@ -95,6 +96,9 @@ module avts_jitter_reader (
     wire [1:0]  data_pair  = pending_pair[DELAY-1];
     wire [15:0] data_index = pending_index[DELAY-1];
     wire        data_block = data_valid & (data_pair == 2'd0) & rd_even[24];
+
+    // Sample W - 1 is not whole in the history until its last pair is written
+    assign writing = (pairs_left != 3'd0) | rd_en | (pending_valid != {DELAY{1'b0}}) | hist_we;
 
     // History write
     always @(posedge clk or negedge rst_n) begin

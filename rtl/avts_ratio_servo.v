@@ -2,7 +2,8 @@
 // At each start-of-frame the distance between the history write position
 // (W with the loop's fractional phase) and the resampler read position goes
 // through a PI filter whose output is the resampler step. The sum runs over
-// seven pipelined cycles, since frames are far apart.
+// seven pipelined cycles, since frames are far apart. With STEP_HOLD set the
+// distance is still taken for FILL, while the step and integrator follow STEP.
 module avts_ratio_servo (
     input  wire        clk,
     input  wire        rst_n,
@@ -57,7 +58,7 @@ module avts_ratio_servo (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             stage_valid <= 6'd0;
-        else if (preset | step_hold)
+        else if (preset)
             stage_valid <= 6'd0;
         else
             stage_valid <= {stage_valid[4:0], sof_pulse & enable};

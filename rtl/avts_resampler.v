@@ -5,6 +5,8 @@
 // reads four cycles later, so both arrive at the lanes with the coefficient
 // interpolator in between. A third lane reads history port 0 at the issue
 // cycle and stalls the schedule for one cycle whenever a history write is due.
+// Taps past the frame's tap limit reach history entries not yet written since
+// the last preset and enter the lanes as zero samples.
 module avts_resampler #(
     parameter MAC_LANES = 2
 ) (
@@ -16,6 +18,7 @@ module avts_resampler #(
     input  wire [6:0]  frame_n,
     input  wire [4:0]  frame_phase,
     input  wire [7:0]  frame_frac,
+    input  wire [6:0]  frame_limit,
     input  wire        frame_block,
     input  wire [2:0]  frame_ch_last,
     output wire        rs_ready,
@@ -68,6 +71,8 @@ module avts_resampler #(
     reg [6:0]  current_n;
     reg [4:0]  current_phase;
     reg [7:0]  current_frac;
+    reg [6:0]  current_limit;
+    reg [6:0]  taps_left;
     reg        current_block;
     reg [2:0]  current_ch_last;
 
@@ -76,6 +81,7 @@ module avts_resampler #(
     reg [6:0]  pending_n;
     reg [4:0]  pending_phase;
     reg [7:0]  pending_frac;
+    reg [6:0]  pending_limit;
     reg        pending_block;
     reg [2:0]  pending_ch_last;
 
@@ -124,6 +130,8 @@ module avts_resampler #(
             current_n       <= 7'd0;
             current_phase   <= 5'd0;
             current_frac    <= 8'd0;
+            current_limit   <= 7'd0;
+            taps_left       <= 7'd0;
             current_block   <= 1'b0;
             current_ch_last <= 3'd0;
         end else if (start_now) begin
@@ -134,6 +142,8 @@ module avts_resampler #(
             current_n       <= frame_n;
             current_phase   <= frame_phase;
             current_frac    <= frame_frac;
+            current_limit   <= frame_limit;
+            taps_left       <= frame_limit;
             current_block   <= frame_block;
             current_ch_last <= frame_ch_last;
         end else if (load_pending) begin
@@ -144,6 +154,8 @@ module avts_resampler #(
             current_n       <= pending_n;
             current_phase   <= pending_phase;
             current_frac    <= pending_frac;
+            current_limit   <= pending_limit;
+            taps_left       <= pending_limit;
             current_block   <= pending_block;
             current_ch_last <= pending_ch_last;
         end else if (frame_done) begin
@@ -153,9 +165,11 @@ module avts_resampler #(
                 tap          <= 6'd0;
                 base_channel <= base_channel + LANE_COUNT[3:0];
                 sample_index <= current_n;
+                taps_left    <= current_limit;
             end else begin
                 tap          <= tap + 6'd1;
                 sample_index <= sample_index - 7'd1;
+                taps_left    <= taps_left - 7'd1;
             end
         end
     end
@@ -167,6 +181,7 @@ module avts_resampler #(
             pending_n       <= 7'd0;
             pending_phase   <= 5'd0;
             pending_frac    <= 8'd0;
+            pending_limit   <= 7'd0;
             pending_block   <= 1'b0;
             pending_ch_last <= 3'd0;
         end else if (frame_start & ~start_now) begin
@@ -174,6 +189,7 @@ module avts_resampler #(
             pending_n       <= frame_n;
             pending_phase   <= frame_phase;
             pending_frac    <= frame_frac;
+            pending_limit   <= frame_limit;
             pending_block   <= frame_block;
             pending_ch_last <= frame_ch_last;
         end else if (load_pending) begin
@@ -290,6 +306,7 @@ module avts_resampler #(
     reg [6:1]         tap_first_pipe;
     reg [6:1]         tap_last_pipe;
     reg [6:1]         swap_pipe;
+    reg [6:1]         masked_pipe;
     reg [2:1]         odd_phase_pipe;
     reg [2:1]         wrap_pipe;
     reg [2:1]         half_pipe;
@@ -302,6 +319,7 @@ module avts_resampler #(
             tap_first_pipe <= 6'd0;
             tap_last_pipe  <= 6'd0;
             swap_pipe      <= 6'd0;
+            masked_pipe    <= 6'd0;
             odd_phase_pipe <= 2'd0;
             wrap_pipe      <= 2'd0;
             half_pipe      <= 2'd0;
@@ -313,6 +331,7 @@ module avts_resampler #(
             tap_first_pipe <= {tap_first_pipe[5:1], issue & (tap == 6'd0)};
             tap_last_pipe  <= {tap_last_pipe[5:1], issue & last_tap};
             swap_pipe      <= {swap_pipe[5:1], swap};
+            masked_pipe    <= {masked_pipe[5:1], taps_left[6]};
             odd_phase_pipe <= {odd_phase_pipe[1], current_phase[0]};
             wrap_pipe      <= {wrap_pipe[1], phase_wrap};
             half_pipe      <= {half_pipe[1], tap[0]};
@@ -388,15 +407,18 @@ module avts_resampler #(
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire [23:0] read_sample;
             wire [23:0] sample;
 
             if (lane == 0) begin : g_sample0
-                assign sample = swap_pipe[6] ? hist_odd_rdata1[23:0] : hist_even_rdata1[23:0];
+                assign read_sample = swap_pipe[6] ? hist_odd_rdata1[23:0] : hist_even_rdata1[23:0];
             end else if (lane == 1) begin : g_sample1
-                assign sample = swap_pipe[6] ? hist_even_rdata1[23:0] : hist_odd_rdata1[23:0];
+                assign read_sample = swap_pipe[6] ? hist_even_rdata1[23:0] : hist_odd_rdata1[23:0];
             end else begin : g_sample2
-                assign sample = lane2_sample[6];
+                assign read_sample = lane2_sample[6];
             end
+
+            assign sample = masked_pipe[6] ? 24'd0 : read_sample;
 
             avts_mac_lane u_lane (
                 .clk         (mac_clk),

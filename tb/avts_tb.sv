@@ -2495,8 +2495,9 @@ module avts_tb;
         start_block();
 
         // Step above one, four channels. Frames whose taps reach back past the
-        // preset read history words from before it, so the first ones are not
-        // checked: the read position starts TARGET (8) samples behind.
+        // preset take zeros for those taps, which this check does not model, so
+        // the first ones are not checked: the read position starts TARGET (8)
+        // samples behind.
         rs_step = 32'h0153_3333;
         ch_last_expected = 3;
         start_audio(CTRL_RUN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'd3 << 8), 32'h0008_0C06, rs_step);
@@ -2545,6 +2546,138 @@ module avts_tb;
         $display("resampler: %0d frames checked bit for bit, %0d block flags, %0d on skipped and %0d on repeated samples",
                  rs_frames_checked, rs_flags_seen, rs_flags_skipped, rs_flags_repeated);
         expect_irq_clear(IRQ_JIT_OVF | IRQ_HIST_RANGE | IRQ_DROP | IRQ_HDR_ERR | IRQ_SUB_ERR, "in STEP_HOLD runs");
+
+        check_history_epoch();
+    endtask
+
+    // Waits for the next start-of-frame and lets the servo's distance settle
+    task automatic wait_next_sof();
+        int start;
+        start = sof_count;
+        while (sof_count == start)
+            @(posedge usb_clk);
+        #(1000.0);
+    endtask
+
+    // After a preset at 192 kHz with TARGET 8, two channels and a one-tap
+    // filter (0x4000 at tap 40 of every phase), so each output is half of
+    // history sample n - 40. Every frame after the preset must be zero until
+    // that sample is one written since the preset, and exact after it.
+    task automatic check_history_epoch();
+        localparam int TARGET = 8;
+        localparam int CHECKED = 64;
+        int taps [64];
+        int x [64];
+        int first;
+        int n;
+        int base;
+        int mismatches;
+        int early;
+        bit found;
+        logic [23:0] y;
+        logic [31:0] data;
+        logic [31:0] held_step;
+        int start_distance;
+        int walked;
+        int expected;
+
+        // Stopped: new CTS, one-tap filter, and the preset
+        rs_enable = 0;
+        reg_write(REG_CTRL, CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'(ch_last_expected) << 8));
+        wait_status(STATUS_STOPPED, STATUS_STOPPED, 50, "STOPPED");
+        acr_cts = 3093;
+        sof_period = 7500;
+        reg_write(REG_SERVO, 32'h0008_0805);
+        foreach (coef_words[i])
+            coef_words[i] = (i % 32 == 20) ? 33'h0_0000_4000 : 33'h0;
+        load_coefficients();
+        do begin
+            #(2000.0);
+            reg_read(REG_ACR_INC, data);
+        end while (real'(data) < 0.99 * ideal_inc() || real'(data) > 1.01 * ideal_inc());
+        ch_last_expected = 1;
+        reg_write(REG_STEP, 32'h0100_0000);
+        reg_write(REG_OUT_RATE, matched_out_rate(1.0));
+
+        // RUN just ahead of a start-of-frame, so the first burst of 24
+        // frames begins TARGET samples behind W
+        while (sof_countdown > 240 || sof_countdown < 120)
+            @(posedge usb_clk);
+        first = frames.size();
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'd1 << 8));
+        wait_frames(CHECKED, 600.0);
+
+        // Frame j reads sample j - TARGET - 40. Find the received sample
+        // written as history sample 0, then check every frame.
+        interpolate(0, 0, taps);
+        found = 0;
+        for (int d = delivered_count - 1; d >= 0 && d > delivered_count - 400 && !found; d--) begin
+            found = 1;
+            for (int j = TARGET + 40; j < CHECKED && found; j++)
+                for (int c = 0; c < 2; c++)
+                    if (frames[first + j].sample[c] !== 24'((delivered(d + j - TARGET - 40, c) + 1) >>> 1))
+                        found = 0;
+            if (found)
+                base = d;
+        end
+        if (!found)
+            fail("frames after the preset match no run of received samples");
+
+        mismatches = 0;
+        early = 0;
+        for (int j = 0; j < CHECKED; j++) begin
+            n = j - TARGET;
+            for (int c = 0; c < 2; c++) begin
+                for (int k = 0; k < 64; k++)
+                    x[k] = (n - k >= 0 && found) ? delivered(base + n - k, c) : 0;
+                y = filter_output(taps, x);
+                if (frames[first + j].sample[c] !== y) begin
+                    mismatches++;
+                    early += (n < 40);
+                    if (mismatches <= 4)
+                        fail($sformatf("frame %0d after the preset, channel %0d (n = %0d): %06h, expected %06h",
+                                       j, c, n, frames[first + j].sample[c], y));
+                end
+            end
+        end
+        $display("history epoch: %0d frames after the preset, %0d channel samples wrong, %0d of them before sample 0",
+                 CHECKED, mismatches, early);
+        if (mismatches > 4)
+            fail($sformatf("%0d channel samples wrong after the preset", mismatches));
+
+        // TARGET 8 through the bursts, in STEP_HOLD and then with the servo
+        reg_read(REG_FILL, data);
+        $display("FILL %08h in STEP_HOLD", data);
+        if (data[15:8] < 8'(TARGET - 2) || data[15:8] > 8'(TARGET + 2))
+            fail($sformatf("history distance %0d in STEP_HOLD, target %0d", data[15:8], TARGET));
+        expect_irq_clear(IRQ_HIST_RANGE | IRQ_JIT_OVF | IRQ_DROP, "at TARGET 8 and 192 kHz in STEP_HOLD");
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_VIDEO_EN | CTRL_LAYOUT8 | (32'd1 << 8));
+        wait_next_sof();
+        wait_next_sof();
+        expect_irq_clear(IRQ_HIST_RANGE | IRQ_JIT_OVF | IRQ_DROP, "at TARGET 8 and 192 kHz with the servo");
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+
+        // STEP_HOLD a quarter below the servo's step: the distance grows by
+        // a quarter of the frames in each microframe
+        reg_read(REG_STEP_NOW, data);
+        $display("STEP_NOW %08h with the servo", data);
+        held_step = data - 32'h0040_0000;
+        reg_write(REG_STEP, held_step);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'd1 << 8));
+        wait_next_sof();
+        reg_read(REG_FILL, data);
+        start_distance = int'(data[15:8]);
+        wait_next_sof();
+        reg_read(REG_FILL, data);
+        walked = int'(data[15:8]) - start_distance;
+        reg_read(REG_OUT_RATE, data);
+        expected = $rtoi(real'(data) / 65536.0 * (1.0 - real'(held_step) / 16777216.0) + 0.5);
+        $display("FILL distance %0d to %0d over one microframe at STEP %08h, expected %0d more",
+                 start_distance, start_distance + walked, held_step, expected);
+        if (walked < expected - 2 || walked > expected + 2)
+            fail($sformatf("history distance moved by %0d in STEP_HOLD, expected %0d", walked, expected));
+        expect_irq_clear(IRQ_HIST_RANGE | IRQ_JIT_OVF | IRQ_DROP, "after the distance walked");
     endtask
 
     task automatic count_output_rate(input int sofs, input string what);
