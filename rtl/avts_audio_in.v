@@ -50,6 +50,7 @@ module avts_audio_in (
     output wire [6:0]  frame_n,
     output wire [4:0]  frame_phase,
     output wire [7:0]  frame_frac,
+    output wire [6:0]  frame_limit,
     output wire        frame_block,
     output wire [2:0]  frame_ch_last,
 
@@ -192,6 +193,7 @@ module avts_audio_in (
     );
 
     wire [15:0] write_count;
+    wire        writing;
     wire        block_pending;
     wire [15:0] block_position;
     wire        block_taken;
@@ -214,6 +216,7 @@ module avts_audio_in (
         .hist_wdata_even (hist_wdata_even),
         .hist_wdata_odd  (hist_wdata_odd),
         .write_count     (write_count),
+        .writing         (writing),
         .aud_stamp_req   (aud_stamp_req),
         .block_pending   (block_pending),
         .block_position  (block_position),
@@ -251,6 +254,7 @@ module avts_audio_in (
         .step           (step_now),
         .preset         (preset),
         .write_count    (write_count),
+        .writing        (writing),
         .target         (target),
         .block_pending  (block_pending),
         .block_position (block_position),
@@ -262,6 +266,7 @@ module avts_audio_in (
         .frame_n        (frame_n),
         .frame_phase    (frame_phase),
         .frame_frac     (frame_frac),
+        .frame_limit    (frame_limit),
         .frame_block    (frame_block),
         .frame_ch_last  (frame_ch_last),
         .read_top       (read_top),
