@@ -243,11 +243,13 @@ module avts_audio_in (
         .hist_dist   (hist_dist)
     );
 
+    // No frames while the loop measures for a preset: the history gets no
+    // samples then, and a backlog of credit would outlast the close.
     avts_frame_pacer u_frame_pacer (
         .clk            (clk),
         .rst_n          (rst_n),
         .run            (run),
-        .acr_valid      (acr_valid),
+        .loop_running   (acr_valid & ~ticks_stopped),
         .sof_pulse      (sof_pulse),
         .out_rate       (out_rate),
         .ch_last        (ctrl_ch_last),

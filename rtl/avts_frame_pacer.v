@@ -11,7 +11,7 @@ module avts_frame_pacer (
     input  wire        rst_n,
 
     input  wire        run,
-    input  wire        acr_valid,
+    input  wire        loop_running,
     input  wire        sof_pulse,
     input  wire [23:0] out_rate,
     input  wire [2:0]  ch_last,
@@ -74,7 +74,7 @@ module avts_frame_pacer (
             rate_less_one <= 25'd0;
         end else begin
             rate_less_one <= {1'b0, out_rate} - 25'h1_0000;
-            if (~run | ~acr_valid)
+            if (~run | ~loop_running)
                 credit <= 28'd0;
             else if (credit_sum[28:27] != 2'd0)
                 credit <= CREDIT_MAX;
@@ -124,7 +124,7 @@ module avts_frame_pacer (
     wire        reached   = past < 16'h8000;
     wire [15:0] distance  = write_count - newest;
     wire        unwritten = distance[15] | (distance == 16'd0) | (distance == 16'd1) & writing;
-    wire        frame_due = run & acr_valid & (credit[27:16] != 12'd0) & ~go & ~preset;
+    wire        frame_due = run & loop_running & (credit[27:16] != 12'd0) & ~go & ~preset;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

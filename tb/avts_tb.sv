@@ -2023,6 +2023,41 @@ module avts_tb;
             wait_core(50);
         wait_lines(1);
         expect_irq_clear(IRQ_OVERFLOW | IRQ_LOCK_LOST | IRQ_SKEW | IRQ_HDR_ERR | IRQ_SUB_ERR, "after the resets");
+        check_irq_after_core_reset();
+    endtask
+
+    // Each header error flips the core's HDR_ERR toggle once. After an odd
+    // number of them a core reset must clear the toggle, or hclk, whose copy
+    // the core flag clears, takes the toggle for a new event. The resets fall
+    // in active video, so no island is cut.
+    task automatic check_irq_after_core_reset();
+        int base;
+        int sent;
+        logic [31:0] data;
+
+        wait_line_position(900);
+        pulse_core_reset(16);
+        wait_lines(2);
+        base = header_errors_sent;
+        do begin
+            sent = header_errors_sent;
+            wait_island_gap();
+            header_error_every = 1;
+            while (header_errors_sent == sent)
+                @(posedge lane_clk[0]);
+            header_error_every = 0;
+        end while ((header_errors_sent - base) % 2 == 0);
+        wait_lines(2);
+        reg_read(REG_IRQ_STATUS, data);
+        if (!data[3])
+            fail($sformatf("no HDR_ERR after %0d header errors (IRQ_STATUS %02h)", header_errors_sent - base, data[7:0]));
+        reg_write(REG_IRQ_STATUS, 32'hFF);
+
+        wait_line_position(900);
+        pulse_core_reset(16);
+        wait_lines(2);
+        expect_irq_clear(IRQ_HDR_ERR | IRQ_SUB_ERR,
+                         $sformatf("after a core reset that followed %0d header errors", header_errors_sent - base));
     endtask
 
     // Settings again after an hclk reset cleared them
@@ -2606,7 +2641,7 @@ module avts_tb;
         rs_enable = 0;
         reg_write(REG_CTRL, CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'(ch_last_expected) << 8));
         wait_status(STATUS_STOPPED, STATUS_STOPPED, 50, "STOPPED");
-        acr_cts = 3093;
+        acr_cts = 3084;
         sof_period = 7500;
         reg_write(REG_SERVO, 32'h0008_0805);
         foreach (coef_words[i])
@@ -2844,6 +2879,11 @@ module avts_tb;
         if (real'(data) < 0.99 * ideal || real'(data) > 1.01 * ideal)
             fail($sformatf("ACR_INC %08h three intervals after the change of CTS, the source rate gives %08h",
                            data, $rtoi(ideal)));
+
+        // No frames start while the loop measures, so the history never runs
+        // dry and no credit is left over for the frames after the close
+        expect_irq_clear(IRQ_JIT_OVF | IRQ_HIST_RANGE, "over the preset for CTS 6188");
+        count_output_rate(4, "after the preset for CTS 6188");
     endtask
 
     // Back to 192 kHz with N 16896, 132 frames to an interval, while CTS
@@ -2879,7 +2919,7 @@ module avts_tb;
             return;
         end
         $display("jitter FIFO cut to %0d at %0.0f us", fill[7:0], ($realtime - start) / 1000.0);
-        expect_irq_clear(IRQ_JIT_OVF, "over a preset of 132 frames");
+        expect_irq_clear(IRQ_JIT_OVF | IRQ_HIST_RANGE, "over a preset of 132 frames");
 
         rs_known = 0;
         rs_skip = 74;
