@@ -163,7 +163,9 @@ the samples in the macro only, not those three.
 Output frames are paced by start-of-frame. Each ``usb_sof`` adds
 ``OUT_RATE`` to a frame credit in core_clk, and the resampler starts a frame
 whenever the credit is at least one frame, the frame's newest sample is in
-the history and the resampler is free. A frame that finds
+the history and the resampler is free. No frame starts while the audio clock
+loop measures a new rate (after the first ACR packet, and after a change of N
+or of CTS by more than 8 counts), which takes one CTS interval. A frame that finds
 the output FIFO without room for all its samples is dropped whole: its credit
 is spent, the read position advances, the ``DROP`` interrupt is raised, and no
 sample of it is written. Holding ``aud_ready`` low therefore never stops the

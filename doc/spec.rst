@@ -477,10 +477,11 @@ Output pacing
 ~~~~~~~~~~~~~
 
 Each usb_sof (seen in core_clk through its toggle) adds OUT_RATE (Q8.16) to a
-frame credit, which saturates just below 2,048 frames and is cleared while RUN
-or ACR_VALID is low. A frame starts when the resampler is free, RUN and
-ACR_VALID are set, the credit is at least 1.0 and the frame's newest sample is
-in the history, and the credit then drops by 1.0. A frame that would not fit
+frame credit, which saturates just below 2,048 frames. The credit is cleared
+and no frame starts while RUN or ACR_VALID is low, and while the audio clock
+loop measures for a preset, because the history gets no samples then. A frame
+starts when the resampler is free, the credit is at least 1.0 and the frame's
+newest sample is in the history, and the credit then drops by 1.0. A frame that would not fit
 in the output FIFO (fewer free entries than CH_COUNT, counting samples
 started but not yet written) is dropped whole, as the interface document
 describes. The block flag is put on the first produced
