@@ -133,10 +133,33 @@ at start-up. When all three lanes wait at a tagged word in the same cycle, the r
 locks: it reads the three tagged words together and keeps each tag's half bit
 as the lane's half select. A lane that has waited for five cycles without the
 others gives up: its read pointer passes the tagged word and it drains again.
-A lane 0 or lane 2 tag that is given up raises the SKEW interrupt. Because
-lanes 0 and 2 tag video guard bands only, the reader locks only on the start
-of active video, so the first pixel of every line lies in the first half of a
-word even when a data island starts at an odd character.
+A lane 0 or lane 2 tag that is given up raises the SKEW interrupt once the
+lanes have been ready (all aligned, no reset flag, no realignment) for sixteen
+cycles. Because lanes 0 and 2 tag video guard bands only, the reader locks only
+on the start of active video, so the first pixel of every line lies in the
+first half of a word even when a data island starts at an odd character.
+
+The sixteen cycles cover tags whose partners were never written. A tag seen
+soon after the lanes become ready may have been written before another lane
+was aligned or writing again, and that lane's tag of the same transition is
+then missing. For example, a lane released five words before a guard band can
+align right at its guard band and lose its tag, while the lagging lanes tag
+theirs. After a core reset the lanes restart their writes at different lane
+edges, each when its own synchronizer sees the core flag fall, so the leading
+lane's tag can be lost while the others are written. Such a tag is waited on
+and given up as usual, without SKEW, and the reader locks at the next line.
+
+We count the cycles of readiness from 0. The core reset is the longest case.
+The reader is ready two core cycles after the core flag falls, while a lane
+writes its first word up to four lane cycles (53.9 ns) after it, one of them
+for a slow synchronizer. A missing tag would have been written a lane cycle
+before that, and the same transition reaches another lane at most three lane
+cycles later (two words of skew and one of phase), by 80.8 ns. Two to three
+core cycles through the pointer synchronizer show that tag by cycle 7, and
+it is given up four or five cycles later, by cycle 12. A lane released from
+reset or realigning writes its missing tag no later than one lane cycle after
+its aligned flag, which gives cycle 11. SKEW is armed from cycle 16, a margin
+of three cycles, and the count restarts whenever the lanes stop being ready.
 
 While locked, the reader reads all three lanes together in every cycle in
 which each lane holds enough words, and inserts an idle cycle otherwise. A

@@ -84,6 +84,27 @@ module avts_eb_reader (
     wire [2:0] realign_event = realign_sync ^ realign_seen;
     wire       lanes_ready = (&aligned) & ~(|lane_flag) & ~(|realign_event);
 
+    // A tag seen in the first cycles after the lanes become ready may have
+    // been written before another lane was aligned or writing again, so its
+    // partners can be missing. Giving it up raises SKEW only once the lanes
+    // have been ready for sixteen cycles.
+    reg [3:0] ready_count;
+    reg       skew_armed;
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_count <= 4'd0;
+            skew_armed <= 1'b0;
+        end else if (!lanes_ready) begin
+            ready_count <= 4'd0;
+            skew_armed <= 1'b0;
+        end else if (ready_count == 4'd15) begin
+            skew_armed <= 1'b1;
+        end else begin
+            ready_count <= ready_count + 4'd1;
+        end
+    end
+
     // Per-lane signals gathered across lanes
     wire [2:0]  holds;
     wire [2:0]  holds_enough;
@@ -319,7 +340,7 @@ module avts_eb_reader (
             acr_disturb <= 1'b0;
         end else begin
             ev_overflow <= |overflow;
-            ev_skew <= give_up[0] | give_up[2];
+            ev_skew <= (give_up[0] | give_up[2]) & skew_armed;
             write_pointer0_last <= write_pointer0;
             if (lane_flag[0] | (lane0_advance[3:2] != 2'd0))
                 tmds_words <= 2'd0;

@@ -1799,6 +1799,106 @@ module avts_tb;
         pulse_lane_reset(0, 16);
     endtask
 
+    // Waits in the blank stretch before an active line and returns the source
+    // character at which that line's video guard band starts
+    task automatic find_guard_band(output longint guard);
+        wait_line_position(1000);
+        while (!(tx_x >= H_TOTAL + line_pad - 200 && next_line_active()))
+            @(posedge lane_clk[0]);
+        guard = tx_next - tx_x + H_TOTAL + line_pad - 2;
+    endtask
+
+    // Returns once the lane's next word starts the given number of words
+    // ahead of the guard band
+    task automatic wait_guard_words(input int lane, input longint guard, input int words);
+        while ((20 * lane_word[lane] + lane_offset(lane)) / 10 < guard - 2 * words)
+            @(posedge lane_clk[lane]);
+    endtask
+
+    // Lock after a release just before the guard band of the given line, at
+    // that line or the next, and no SKEW for lanes within the window
+    task automatic expect_release_lock(input int syncs, input int line, input string what);
+        real start;
+        logic [31:0] data;
+
+        start = $realtime;
+        while (video_syncs == syncs) begin
+            wait_core(50);
+            if ($realtime - start > 15000.0 * real'(v_active + V_FRONT + V_SYNC + V_BACK + 1)) begin
+                fail($sformatf("%s: no lock", what));
+                return;
+            end
+        end
+        if (lock_line < line || lock_line > line + 1 || !lock_at_line_start)
+            fail($sformatf("%s: output began %s line %0d, expected at the start of line %0d or %0d", what,
+                           lock_at_line_start ? "at the start of" : "within", lock_line, line, line + 1));
+        reg_read(REG_IRQ_STATUS, data);
+        if ((data & IRQ_SKEW) != 0) begin
+            fail($sformatf("%s: SKEW raised (IRQ_STATUS %02h)", what, data[7:0]));
+            reg_write(REG_IRQ_STATUS, 32'(IRQ_SKEW));
+        end
+    endtask
+
+    // Lanes at skews of 4, 0 and 1 characters are released in turn, lane 1
+    // last and 4 to 6 words before a guard band. At five words lane 1 aligns
+    // right at its own guard band and misses that tag, while lanes 0 and 2
+    // hold theirs and give them up. Lane 1 gets a bit offset other than 0,
+    // because at the aligner's reset boundary its early words are already
+    // right and keep the tag.
+    task automatic check_lane_release_skew();
+        longint guard;
+        int syncs;
+        int line;
+
+        for (int words = 4; words <= 6; words++) begin
+            find_guard_band(guard);
+            lane_rst_n = 3'b000;
+            repeat (16) @(posedge lane_clk[0]);
+            lane_skew = '{4, 0, 1};
+            lane_bit_offset[1] = 5;
+            syncs = video_syncs;
+            line = tx_lines_begun;
+            wait_guard_words(0, guard, words + 4);
+            #(random_real(0.5, 5.0));
+            lane_rst_n[0] = 1'b1;
+            wait_guard_words(2, guard, words + 2);
+            #(random_real(0.5, 5.0));
+            lane_rst_n[2] = 1'b1;
+            wait_guard_words(1, guard, words);
+            #(random_real(0.5, 5.0));
+            lane_rst_n[1] = 1'b1;
+            expect_release_lock(syncs, line, $sformatf("lane 1 released %0d words before a guard band", words));
+        end
+    endtask
+
+    // A core reset of 16 cycles ends a few lane 0 words before a guard band,
+    // so that the lanes start writing again between the leading lane's tag
+    // and the lagging lanes' tags. The skews are set while the core is in
+    // reset and keep each lane's boundary.
+    task automatic check_core_release_skew();
+        int skews [4][3] = '{'{4, 0, 1}, '{4, 0, 1}, '{0, 4, 4}, '{0, 4, 4}};
+        int release_words [4] = '{2, 3, 0, 1};
+        longint guard;
+        int syncs;
+        int line;
+
+        for (int i = 0; i < 4; i++) begin
+            find_guard_band(guard);
+            wait_guard_words(0, guard, release_words[i] + 18);
+            syncs = video_syncs;
+            line = tx_lines_begun;
+            frame_cut_allowed = 1;
+            core_rst_n = 1'b0;
+            repeat (16) @(posedge core_clk);
+            lane_skew = skews[i];
+            wait_guard_words(0, guard, release_words[i]);
+            #(random_real(0.5, 5.0));
+            core_rst_n = 1'b1;
+            expect_release_lock(syncs, line, $sformatf("core released %0d words before a guard band at skews %0d %0d %0d",
+                                                       release_words[i], skews[i][0], skews[i][1], skews[i][2]));
+        end
+    endtask
+
     task automatic test_lane_reset();
         logic [31:0] inc_before;
         logic [31:0] inc_after;
@@ -1865,6 +1965,8 @@ module avts_tb;
         syncs = video_syncs;
         lane_rst_n[1] = 1'b1;
         wait_lock(syncs, tx_lines_begun + 1, "lane 1 released before a guard band");
+        wait_lines(1);
+        check_lane_release_skew();
         wait_lines(1);
         wait_frames(6, 400.0);
 
@@ -2000,6 +2102,8 @@ module avts_tb;
         wait_frames(6, 300.0);
         while (video_syncs == syncs && errors == 0)
             wait_core(50);
+        wait_lines(1);
+        check_core_release_skew();
         wait_lines(1);
         expect_irq_clear(IRQ_OVERFLOW | IRQ_LOCK_LOST | IRQ_SKEW | IRQ_HDR_ERR | IRQ_SUB_ERR, "after the resets");
     endtask
