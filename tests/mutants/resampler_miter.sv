@@ -6,6 +6,7 @@ module resampler_miter (
     input  wire [6:0]  frame_n,
     input  wire [4:0]  frame_phase,
     input  wire [7:0]  frame_frac,
+    input  wire [6:0]  frame_limit,
     input  wire        frame_block,
     input  wire [2:0]  frame_ch_last,
     input  wire        hist_we,
@@ -37,6 +38,7 @@ module resampler_miter (
         .frame_n          (frame_n), \
         .frame_phase      (frame_phase), \
         .frame_frac       (frame_frac), \
+        .frame_limit      (frame_limit), \
         .frame_block      (frame_block), \
         .frame_ch_last    (frame_ch_last), \
         .rs_ready         (copy``_out[0]), \
@@ -126,6 +128,9 @@ module resampler_miter (
         `SAME(running)
         `SAME(base_channel)
         `SAME(sample_index)
+        `SAME(taps_left)
+        `SAME(current_limit)
+        `SAME(pending_limit)
         `SAME(current_n)
         `SAME(current_phase)
         `SAME(current_frac)
@@ -154,6 +159,7 @@ module resampler_miter (
         `SAME(tap_first_pipe)
         `SAME(tap_last_pipe)
         `SAME(swap_pipe)
+        `SAME(masked_pipe)
         `SAME(odd_phase_pipe)
         `SAME(wrap_pipe)
         `SAME(frac_pipe[1])
