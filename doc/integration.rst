@@ -290,7 +290,7 @@ The latency report simulates the RTL video path with 0 to 4 characters of
 skew between the lanes, at +500 and -500 ppm on the lane clocks. Every word
 takes 6 cycles from the elastic-buffer read register to the east output
 register in all 56 cases, within the limit of 7. It depends on the RTL
-alone, which is frozen, so it holds for every layout.
+alone, so it holds for every layout of one RTL.
 
 The project's own timing reports read the parasitics that the finish stage
 extracts with the kit's maximum and minimum rules

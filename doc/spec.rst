@@ -381,8 +381,8 @@ first close on.
 A source counts CTS in TMDS characters over 128 * Fs / N audio clocks, so CTS
 alternates between neighbouring values whenever the two clocks are not in an
 exact ratio (HDMI 1.4, audio clock regeneration). A packet with the same N
-and a nearer CTS therefore leaves the loop running. Its CTS is shown in the ACR register and becomes the length of the next interval to
-start, while the expected advance stays N / 128 samples. During a preset's
+and a nearer CTS therefore leaves the loop running. Its CTS is shown in the
+ACR register and becomes the length of the next interval to start, while the expected advance stays N / 128 samples. During a preset's
 measurement it sets the length of the intervals after the close. The bound
 passes a few counts of jitter at the smallest CTS a source sends, about
 16 800 (a 25.2 / 1.001 MHz TMDS clock with N at its lower limit of
@@ -504,8 +504,8 @@ frame credit, which saturates just below 2,048 frames. The credit is cleared
 and no frame starts while RUN or ACR_VALID is low, and while the audio clock
 loop measures for a preset, because the history gets no samples then. A frame
 starts when the resampler is free, the credit is at least 1.0 and the frame's
-newest sample is in the history, and the credit then drops by 1.0. A frame that would not fit
-in the output FIFO (fewer free entries than CH_COUNT, counting samples
+newest sample is in the history, and the credit then drops by 1.0. A frame
+that would not fit in the output FIFO (fewer free entries than CH_COUNT, counting samples
 started but not yet written) is dropped whole, as the interface document
 describes. The block flag is put on the first produced
 frame that starts with ``n`` at or past the pending block position, and the

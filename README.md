@@ -126,7 +126,7 @@ The project needs, on the PATH or at the usual places:
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations. Ends with `N passed, M failed`. |
+| `make test` | The test command of CI: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with scan stitched (`make place-global`), then side by side, on a legalised copy of that database, `signoff run --early`, the floorplan and scan check with its fault runs, the supply check with its fault run and the scan flush with its fault run, beside the latency and four-state simulations and the check that the shift constraints hold every reset input high (`shift-resets`, with its fault run). Ends with `N passed, M failed`. |
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
 | `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run; release 1.1's took 2 h 25 min to the views and 1 h 39 min for the sign-off target, own checks beside the sign-off run (release11). |
 | `make release` | A release run: `make signoff` at the release bars (`signoff run --release`), where an open item fails and the figures must lie within 2% of the committed record `runs/signoff.csv`. Sign-off refuses `--record` in such a run, so the record comes from an earlier `make signoff`. Each release is one such run from an empty `build/`. |
