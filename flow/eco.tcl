@@ -62,7 +62,11 @@ global_route -start_incremental
 # repair_timing leaves (RSZ-0064) can be named in ECO_HOLD_PINS, and each
 # gets a delay cell of its own.
 repair_design -slew_margin 10 -cap_margin 15 -verbose
-repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose
+# Setup repair only sizes cells and swaps pins. Rebuffering and cloning build
+# each net's tree from the global routes, and a net that the router finished
+# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a).
+repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
     foreach pin $::env(ECO_HOLD_PINS) {
