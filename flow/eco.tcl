@@ -64,8 +64,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15 -verbose
 # Setup repair only sizes cells and swaps pins. Rebuffering and cloning build
 # each net's tree from the global routes, and a net that the router finished
-# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a).
-repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -verbose
+# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a). The 0.1 ns margin
+# covers the gap to sign-off's own extraction: rtl2a's round left +0.048 ns
+# here, and sign-off read -0.006 ns on the same crossing paths.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
