@@ -461,6 +461,35 @@ proc report_worst {file} {
     return $worst
 }
 
+# Reset inputs that a mode's case analysis holds inactive
+# A mode that holds every reset input of design.json (the shift mode) has no
+# recovery or removal path, and its table says so instead of failing.
+package require json
+set channel [open $report_root/design.json]
+set design [json::json2dict [read $channel]]
+close $channel
+set reset_ports [list [dict get $design reset port]]
+foreach reset [dict get $design more_resets] {
+    lappend reset_ports [dict get $reset port]
+}
+
+proc resets_held {mode} {
+    set held {}
+    set channel [open $::report_root/constraints/avts_$mode.sdc]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> ports]} {
+            lappend held {*}$ports
+        }
+    }
+    close $channel
+    foreach port $::reset_ports {
+        if {$port ni $held} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Table
 set class_order {"reg to reg" "in to reg" "reg to out" "in to out" "max delay" "async reset"}
 set rows {}
@@ -509,7 +538,11 @@ foreach session $sessions {
             }
             empty {
                 lassign $fields - class label
-                fail "$where: no $check path for $class $label"
+                if {$class eq "async reset" && [resets_held $mode]} {
+                    lappend lines [list $class $label [list $mode $corner $check $class $label "no path (every reset input held by case analysis)" "" -]]
+                } else {
+                    fail "$where: no $check path for $class $label"
+                }
             }
             none {
                 lappend notes "$where: no $check path from an input to an output"
