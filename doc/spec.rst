@@ -677,23 +677,22 @@ and the read registers along every macro edge, and a narrow channel uses
 only a slice of each diamond. The greedy cover below therefore needs more
 groups than the lattice:
 
-======================================================= =================
-Figure                                                  r11a
-======================================================= =================
-Registers                                               5,543
-Groups for the 140 um cover                             96
-Groups added beside the named units                     2
-Groups in all                                           98
-Cells                                                   1,666
-Area                                                    about 13,900 um2
-Share of the routed standard-cell area                  3.0%
-Farthest register from a group, final database          142.2 um
-======================================================= =================
+======================================================= ================= =================
+Figure                                                  r11a              rtl2a
+======================================================= ================= =================
+Registers                                               5,543             5,587
+Groups for the 140 um cover                             96                97
+Groups added beside the named units                     2                 2
+Groups in all                                           98                99
+Cells                                                   1,666             1,683
+Farthest register from a group, final database          142.2 um          141.7 um
+======================================================= ================= =================
 
-The figures come from run r11a, the trial of release 1.1, whose farthest
-register was 142.2 um from its group both after legalisation and on the
-final database. Release 1.1's release run, release11, placed every spare
-where r11a did (its list of placed spares is equal line for line).
+r11a is the trial of release 1.1, whose release run, release11, placed every
+spare where r11a did (its list of placed spares is equal line for line).
+rtl2a is the layout of the current RTL, whose 44 more registers and new
+placement took one more group. A group's area is about 140 um2, 3.0% of the
+routed standard-cell area in all.
 
 Placement
 ~~~~~~~~~

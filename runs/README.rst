@@ -1,9 +1,9 @@
 Runs
 ====
 
-The RTL is frozen at commit ``0e34dd1``: every run from route4 on is of that
-RTL, and a later RTL change names in its commit the report, review or
-failing test that calls for it.
+Every run from route4 to release11 is of the RTL frozen at commit
+``0e34dd1``. rtl2a is of the mended RTL of commit ``391bb9f``, whose changes
+each name in their commit the failing test that called for them.
 
 Each row is a run of the flow that decided something. Slack is the worst at
 ss_100C_1v60 with the global-route parasitic estimate unless the record says
@@ -201,7 +201,17 @@ records below the table give the cause and the fix.
      - 0 (router and sign-off DRC)
      - 464,136
      - `release11.rst`_
+   * - rtl2a
+     - make signoff of the mended RTL (391bb9f) from an empty build in a clean clone, four invocations (ECO round fixes 7731f44 and 9dbacaf, views 073c888 and 40d4b1c): SIGNOFF PASS at 40d4b1c
+     - +0.053 (both modes), ss, sign-off
+     - 0
+     - 0.077 (ff, sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 465,861
+     - `rtl2a.rst`_
 
+.. _rtl2a.rst: rtl2a.rst
 .. _release11.rst: release11.rst
 .. _r11a.rst: r11a.rst
 .. _release1.rst: release1.rst
