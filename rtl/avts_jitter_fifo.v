@@ -3,7 +3,8 @@
 // room once per frame at pair 0 and moves the write pointer after pair 3, so
 // the reader never sees a frame that is half written. While nothing reads the
 // FIFO before its next cut (replace_oldest), a full FIFO gives up its oldest
-// frame at pair 0 instead of refusing the new one.
+// frame at pair 0 instead of refusing the new one. A cut in the cycle of a
+// read start hands the reader the first frame kept, not the old head.
 module avts_jitter_fifo (
     input  wire        clk,
     input  wire        rst_n,
@@ -51,7 +52,6 @@ module avts_jitter_fifo (
 
     assign fill    = write_pointer - read_pointer;
     assign empty   = write_pointer == read_pointer;
-    assign head    = read_pointer[6:0];
     assign rd_even = jitter0_rdata1[24:0];
     assign rd_odd  = jitter1_rdata1[23:0];
 
@@ -63,6 +63,9 @@ module avts_jitter_fifo (
     wire       accept     = first_pair ? room : frame_accepted;
     wire       store      = wr_valid & accept;
     wire [7:0] keep_start = write_pointer - 8'd56;
+    wire       cut        = recentre & (fill > 8'd56);
+
+    assign head = cut ? keep_start[6:0] : read_pointer[6:0];
 
     // Pointers
     always @(posedge clk or negedge rst_n) begin
@@ -77,8 +80,8 @@ module avts_jitter_fifo (
             ev_jit_ovf <= first_pair & ~room;
             if (store & (wr_pair == 2'd3))
                 write_pointer <= write_pointer + 8'd1;
-            if (recentre & (fill > 8'd56))
-                read_pointer <= keep_start;
+            if (cut)
+                read_pointer <= keep_start + {7'd0, rd_start};
             else if (replace | rd_start & ~empty)
                 read_pointer <= read_pointer + 8'd1;
         end
