@@ -2708,6 +2708,109 @@ module avts_tb;
         expect_irq_clear(IRQ_JIT_OVF | IRQ_HIST_RANGE | IRQ_DROP | IRQ_HDR_ERR | IRQ_SUB_ERR, "in STEP_HOLD runs");
 
         check_history_epoch();
+        check_run_rise_cut();
+    endtask
+
+    // RUN rising in the cycle of a sample tick. Every frame is a block start
+    // here, so each tick that moves a frame gives an audio stamp one cycle
+    // later, and the rises can be aimed at ticks. The write latency to the
+    // core is found by bisection on the first stamped tick after each rise.
+    // While RUN is clear and no island is on the link, the jitter FIFO fill
+    // moves by nothing, so the frames cut at each rise follow from the fills,
+    // the frames written and the stamps: they must be the fill above 56.
+    task automatic check_run_rise_cut();
+        localparam int RISES = 20;
+        localparam logic [31:0] CTRL_HELD = CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'd1 << 8);
+        logic [31:0] data;
+        real period;
+        int low;
+        int high;
+        int aim;
+        int fill [RISES + 1];
+        int written [RISES + 1];
+        int moved [RISES + 1];
+        int distance [RISES];
+        longint last_tick;
+        longint target;
+        longint issue;
+        longint window_end;
+        longint first_tick;
+        int index;
+        int cut;
+        int expected;
+        int wrong;
+        int hits;
+
+        reg_write(REG_STEP, 32'h0100_0000);
+        reg_read(REG_ACR_INC, data);
+        period = 4294967296.0 / real'(data);
+        low = 0;
+        high = 200;
+        wrong = 0;
+        for (int rise = 0; rise <= RISES && errors == 0; rise++) begin
+            // Stopped for about three frames, then a quiet stretch of the line
+            reg_write(REG_CTRL, CTRL_HELD);
+            #(15000.0);
+            last_tick = audio_stamp_cycles[$] - 1;
+            do begin
+                wait_island_gap();
+                reg_read(REG_FILL, data);
+                fill[rise] = int'(data[7:0]);
+                written[rise] = delivered_count - island_frames;
+                moved[rise] = audio_stamps;
+                @(posedge core_clk);
+                #1;
+                window_end = core_cycle + longint'(real'(island_x - tx_x) * lane_period / 2.0 / core_period) - 20;
+                aim = (high - low > 2) ? (low + high) / 2 : high - (rise % 2);
+                index = $rtoi(real'(core_cycle + aim + 8 - last_tick) / period) + 1;
+                target = last_tick + longint'($rtoi(real'(index) * period + 0.5));
+            end while (target > window_end && errors == 0);
+            if (rise == RISES)
+                break;
+
+            // The rise, aimed at the tick
+            issue = target - aim;
+            while (core_cycle < issue) begin
+                @(posedge core_clk);
+                #1;
+            end
+            reg_write(REG_CTRL, CTRL_HELD | CTRL_RUN);
+            while (core_cycle < target + longint'(period) + 8) begin
+                @(posedge core_clk);
+                #1;
+            end
+            first_tick = -1;
+            foreach (audio_stamp_cycles[i])
+                if (first_tick < 0 && audio_stamp_cycles[i] > issue)
+                    first_tick = audio_stamp_cycles[i] - 1;
+            if (first_tick < 0) begin
+                fail($sformatf("no audio stamp after RUN rose at cycle %0d", issue));
+                break;
+            end
+            distance[rise] = int'(first_tick - issue);
+            if (distance[rise] < high)
+                high = distance[rise];
+            if (int'(first_tick - issue) - $rtoi(period) > low)
+                low = int'(first_tick - issue) - $rtoi(period);
+        end
+
+        // Frames cut at each rise
+        hits = 0;
+        for (int rise = 0; rise < RISES && errors == 0; rise++) begin
+            cut = fill[rise] + (written[rise + 1] - written[rise]) - (moved[rise + 1] - moved[rise]) - fill[rise + 1];
+            expected = fill[rise] > 56 ? fill[rise] - 56 : 0;
+            hits += distance[rise] == high;
+            if (cut != expected) begin
+                wrong++;
+                fail($sformatf("RUN rise %0d, %0d cycles before its first tick: fill %0d, %0d frames cut, expected %0d",
+                               rise, distance[rise], fill[rise], cut, expected));
+            end
+        end
+        $display("RUN rises: %0d, %0d of them %0d cycles ahead of their first tick (the write latency), %0d with a wrong cut",
+                 RISES, hits, high, wrong);
+        force_flag_every = 0;
+        reg_write(REG_CTRL, CTRL_HELD | CTRL_RUN);
+        reg_write(REG_IRQ_STATUS, 32'hFF);
     endtask
 
     // Waits for the next start-of-frame and lets the servo's distance settle
@@ -2741,8 +2844,10 @@ module avts_tb;
         int walked;
         int expected;
 
-        // Stopped: new CTS, one-tap filter, and the preset
+        // Stopped: new CTS, one-tap filter, and the preset. From here every
+        // frame is a block start, for the audio stamps of check_run_rise_cut.
         rs_enable = 0;
+        force_flag_every = 1;
         reg_write(REG_CTRL, CTRL_VIDEO_EN | CTRL_STEP_HOLD | CTRL_LAYOUT8 | (32'(ch_last_expected) << 8));
         wait_status(STATUS_STOPPED, STATUS_STOPPED, 50, "STOPPED");
         acr_cts = 3084;
