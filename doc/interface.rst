@@ -150,9 +150,10 @@ all ``aud_*`` outputs hold. ``aud_valid`` never falls without a transfer.
 Samples of a frame leave in channel order 0 to CH_COUNT-1. The block flag is
 on one frame for every block start that reached the history, even when the
 resampler skips or repeats the flagged input sample. While frames are
-dropped, the flag waits for the first produced frame and a later block start
-takes its place, so a drop across two block starts loses a flag (DROP is
-raised).
+dropped, each block start written to the history replaces the pending one, so
+a drop loses the flag of every block start but the last one written before
+the next produced frame starts, which flags the first produced frame at or
+past it (DROP is raised).
 
 After a usb reset the core discards FIFO writes until the next frame start,
 so ``aud_*`` never shows part of a frame. Between the macro and the port sit
