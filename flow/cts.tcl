@@ -319,6 +319,56 @@ proc place_at_centre {inst group} {
     $inst setPlacementStatus PLACED
 }
 
+# Sinks on branch nets
+# The tree builder can leave a register on a net that also drives the next
+# level of buffers, so it is clocked a whole stage before the rest of its
+# tree (u_coef_b/read0_pending on an hclk branch, 0.55 ns early in rtl2b).
+# Such sinks get a copy of the net's buffers of their own, placed at their
+# centre, so they sit as deep in the tree as their neighbours.
+set sink_drivers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set stage ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match clkload* [$inst getName]]} {
+            continue
+        }
+        if {[regexp {__(clkbuf|buf)_[0-9]+$} [$master getName]]} {
+            set stage $master
+        } elseif {![regexp {__(clkinv|inv|dlclkp|sdlclkp)_} [$master getName]] && ![$master isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$stage eq "" || ![llength $sinks]} {
+        continue
+    }
+    set name [$net getName]_sinks
+    set driver [odb::dbInst_create $block $stage $name]
+    set sink_net [odb::dbNet_create $block ${name}_net]
+    $sink_net setSigType CLOCK
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $sink_net
+    set points {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend points [list $sink $x $y]
+        puts "sink [[$sink getInst] getName] moved from [$net getName] to ${name}_net"
+        $sink disconnect
+        $sink connect $sink_net
+    }
+    place_at_centre $driver $points
+    incr sink_drivers
+}
+puts "buffers added for sinks on branch nets: $sink_drivers"
+
 set split_leaves 0
 set leaf_copies 0
 foreach inst [$block getInsts] {
@@ -625,10 +675,13 @@ foreach pass {2 3} {
 # global route every leaf of core_clk_tap_east_band1 came 0.47 to 0.60 ns
 # before the latest SRAM clock pin, a tree skew of 0.599 ns against the
 # specification's 0.6. Each leaf driver of core_clk is now a branch of its
-# own, and a leaf more than the window (0.35 ns) and half a stage before
-# the latest leaf gets stages ahead of its driver. Only the early leaves
-# move, and the latest sink stays where it is, so insertion does not grow.
-set leaf_window 0.35
+# own, and a leaf more than the window and half a stage before the latest
+# leaf gets stages ahead of its driver. Only the early leaves move, and the
+# latest sink stays where it is, so insertion does not grow. The window is
+# 0.2 ns because the final extraction spreads the leaves further than this
+# route estimate: in rtl2a a spread of 0.433 ns here became a skew of
+# 0.597 ns at sign-off.
+set leaf_window 0.2
 set leaves {}
 foreach tap [dict keys $taps] {
     foreach input [branch_inputs [[$block findInst $tap] findITerm A]] {
