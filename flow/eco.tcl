@@ -68,6 +68,55 @@ repair_design -slew_margin 10 -cap_margin 15 -verbose
 # covers the gap to sign-off's own extraction: rtl2a's round left +0.048 ns
 # here, and sign-off read -0.006 ns on the same crossing paths.
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -verbose
+
+# Buffers far from a slow driver
+# Placement's repair can put a net's buffer at its load end, so that a
+# complex gate with a weak rising output drives the whole wire itself, and
+# no size of either cell helps (rtl2b: u_reader/_2323_, an a2111oi_4, took
+# 0.94 ns into 100 um of wire to its buf_2 on the lane 1 to reader crossing
+# bound). On each path still under the margin, a gate whose only load is a
+# buffer 40 um away or more gets that buffer beside it, at least a buf_4,
+# which then drives the wire.
+set moved_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate)} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![regexp {__buf_[0-9]+$} [[$buffer getMaster] getName]] || $buffer in $moved_buffers} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]]
+        if {$distance < 40} {
+            continue
+        }
+        puts [format "buffer %s moved %.1f um to its driver %s (%s)" [$buffer getName] $distance \
+            [$driver getName] [[$driver getMaster] getName]]
+        $buffer setLocation $driver_x $driver_y
+        if {[regexp {__buf_(1|2)$} [[$buffer getMaster] getName]]} {
+            $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+        }
+        lappend moved_buffers $buffer
+    }
+}
+puts "buffers moved to their drivers: [llength $moved_buffers]"
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
@@ -82,7 +131,8 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || $inst in $moved_buffers} {
         lappend changed $inst
     }
 }
