@@ -62,21 +62,17 @@ global_route -start_incremental
 # repair_timing leaves (RSZ-0064) can be named in ECO_HOLD_PINS, and each
 # gets a delay cell of its own.
 repair_design -slew_margin 10 -cap_margin 15 -verbose
-# Setup repair only sizes cells and swaps pins. Rebuffering and cloning build
-# each net's tree from the global routes, and a net that the router finished
-# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a). The 0.1 ns margin
-# covers the gap to sign-off's own extraction: rtl2a's round left +0.048 ns
-# here, and sign-off read -0.006 ns on the same crossing paths.
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -verbose
 
 # Buffers far from a slow driver
 # Placement's repair can put a net's buffer at its load end, so that a
 # complex gate with a weak rising output drives the whole wire itself, and
 # no size of either cell helps (rtl2b: u_reader/_2323_, an a2111oi_4, took
-# 0.94 ns into 100 um of wire to its buf_2 on the lane 1 to reader crossing
-# bound). On each path still under the margin, a gate whose only load is a
+# 0.88 ns into 100 um of wire to its buf_2 on the lane 1 to reader crossing
+# bound). On each path under the setup margin, a gate whose only load is a
 # buffer 40 um away or more gets that buffer beside it, at least a buf_4,
-# which then drives the wire.
+# which then drives the wire. This comes before sizing, whose repairs can
+# hide such a path behind its neighbours. The moved nets keep their
+# extracted parasitics in this session, so sizing still sees them slow.
 set moved_buffers {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.1] {
     foreach point [get_property $path points] {
@@ -117,6 +113,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
     }
 }
 puts "buffers moved to their drivers: [llength $moved_buffers]"
+
+# Setup repair only sizes cells and swaps pins. Rebuffering and cloning build
+# each net's tree from the global routes, and a net that the router finished
+# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a). The 0.1 ns margin
+# covers the gap to sign-off's own extraction: rtl2a's round left +0.048 ns
+# here, and sign-off read -0.006 ns on the same crossing paths.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
