@@ -209,6 +209,78 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
 }
+
+# A net that diodes do not mend is split by a buf_4 half way between its
+# driver and each gate that breaks the rule. In rtl2b's round a met1 run of
+# about 100 um into u_reader/g_lane[1].read_register[2]/D kept a partial
+# ratio of 479 against 400 through three rounds, with five diodes beside
+# the flop: they joined the net above met1. The gate has 1.25 ns of slack,
+# and each half of the wire is well inside the rule.
+sta::redirect_string_begin
+set antenna_nets [check_antennas -verbose]
+set antenna_report [sta::redirect_string_end]
+set split_nets {}
+set antenna_splits 0
+if {$antenna_nets > 0} {
+    global_route -start_incremental
+    set index 0
+    foreach {match name} [regexp -all -inline {Net: ([^\n]+)} $antenna_report] {
+        set net [$block findNet [string trim $name]]
+        set driver ""
+        set gates {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                lappend gates $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp "Pin: *(\[^\n \]+)" [string range $antenna_report [string first $match $antenna_report] end] -> pin_name]} {
+            error "antenna net [$net getName]: no driver or no pin in the report"
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach gate $gates {
+            if {"[[$gate getInst] getName]/[[$gate getMTerm] getName]" ne $pin_name} {
+                continue
+            }
+            lassign [$gate getAvgXY] found gate_x gate_y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] antenna_split_$index]
+            set split [odb::dbNet_create $block antenna_split_${index}_net]
+            $split setSigType SIGNAL
+            $buffer setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $split
+            $gate disconnect
+            $gate connect $split
+            puts "antenna: $pin_name now behind antenna_split_$index"
+            lappend split_nets $split
+            incr index
+            incr antenna_splits
+        }
+        lappend split_nets $net
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![string match antenna_split_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $flow/reports/9_eco_congestion.rpt
+    detailed_route -output_drc $flow/reports/9_eco_drc.rpt -verbose 1
+}
 set_thread_count $::env(STAGE_THREADS)
 
 global_connect
@@ -230,7 +302,7 @@ puts $report [format "changed cells     %d" [llength $changed]]
 puts $report [format "rerouted nets     %d" [llength $touched]]
 puts $report [format "unrouted cells    %d (DRT-1231 in earlier attempts)" $unrouted_cells]
 puts $report [format "router DRC        %d" $drc]
-puts $report [format "antennas          %d nets" [check_antennas]]
+puts $report [format "antennas          %d nets (%d gates split off)" [check_antennas] $antenna_splits]
 puts $report ""
 puts $report [format "%-6s %8s %8s" slack before after]
 puts $report [format "%-6s %8.3f %8.3f" setup $setup_before [worst_slack max]]
