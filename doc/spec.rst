@@ -678,20 +678,20 @@ only a slice of each diamond. The greedy cover below therefore needs more
 groups than the lattice:
 
 ======================================================= ================= =================
-Figure                                                  r11a              rtl2a
+Figure                                                  r11a              rtl2b
 ======================================================= ================= =================
 Registers                                               5,543             5,587
-Groups for the 140 um cover                             96                97
+Groups for the 140 um cover                             96                98
 Groups added beside the named units                     2                 2
-Groups in all                                           98                99
-Cells                                                   1,666             1,683
-Farthest register from a group, final database          142.2 um          141.7 um
+Groups in all                                           98                100
+Cells                                                   1,666             1,700
+Farthest register from a group, final database          142.2 um          142.2 um
 ======================================================= ================= =================
 
 r11a is the trial of release 1.1, whose release run, release11, placed every
 spare where r11a did (its list of placed spares is equal line for line).
-rtl2a is the layout of the current RTL, whose 44 more registers and new
-placement took one more group. A group's area is about 140 um2, 3.0% of the
+rtl2b is the layout of the current RTL, whose 44 more registers and new
+placement took two more groups. A group's area is about 140 um2, 3.0% of the
 routed standard-cell area in all.
 
 Placement
