@@ -152,7 +152,7 @@ worst_paths-fault:
 	    $(abspath $(SIGNOFF_OUT))/timing/$(WORST_FAULT_SETUP)/setup.rpt > $(WORST_FAULT_OUT)/timing/$(WORST_FAULT_SETUP)/setup.rpt
 	@rm $(WORST_FAULT_OUT)/timing/$(WORST_FAULT_HOLD)/hold.rpt
 	$(call run_fault,worst_paths.tcl,worst_paths_fault,SIGNOFF_OUT=$(abspath $(WORST_FAULT_OUT)))
-	@grep -q '^FAIL  $(subst /, ,$(WORST_FAULT_SETUP)): group path delay worst setup slack [0-9.]* ns here, [0-9.]* ns in setup.rpt$$' \
+	@grep -q '^FAIL  $(subst /, ,$(WORST_FAULT_SETUP)): group path delay worst setup slack -\{0,1\}[0-9.]* ns here, -\{0,1\}[0-9.]* ns in setup.rpt$$' \
 	    $(REPORT_FAULTS)/worst_paths_fault.txt
 	@grep -q '^FAIL  $(subst /, ,$(WORST_FAULT_HOLD)): hold.rpt unreadable (missing): ' $(REPORT_FAULTS)/worst_paths_fault.txt
 	@grep -q '^worst paths report: FAIL' $(REPORT_FAULTS)/worst_paths_fault.txt
