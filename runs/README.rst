@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run from route4 to release11 is of the RTL frozen at commit
-``0e34dd1``. rtl2a is of the mended RTL of commit ``391bb9f``, whose changes
-each name in their commit the failing test that called for them.
+``0e34dd1``. rtl2a is of the mended RTL of commit ``391bb9f``, and rtl2b of
+the RTL of commit ``1dd1c3b``, which adds the jitter FIFO mend. Each change
+names in its commit the failing test that called for it.
 
 Each row is a run of the flow that decided something. Slack is the worst at
 ss_100C_1v60 with the global-route parasitic estimate unless the record says
@@ -210,7 +211,17 @@ records below the table give the cause and the fix.
      - 0 (router and sign-off DRC)
      - 465,861
      - `rtl2a.rst`_
+   * - rtl2b
+     - make views of the RTL of 1dd1c3b from an empty build in a clean clone, three invocations (clock tree fix 439ff6f, ECO round fixes 0fd1a55 and 6306257), views a30ee81, then make signoff: SIGNOFF FAIL on slack and antenna
+     - -0.013 (both modes), ss, sign-off
+     - 0.038
+     - 0.088 (ff, sign-off)
+     - 0
+     - 0 (router and sign-off DRC); 1 antenna net
+     - 463,745
+     - `rtl2b.rst`_
 
+.. _rtl2b.rst: rtl2b.rst
 .. _rtl2a.rst: rtl2a.rst
 .. _release11.rst: release11.rst
 .. _r11a.rst: r11a.rst
