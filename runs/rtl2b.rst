@@ -24,7 +24,7 @@ On the mended RTL 4 of the 20 rises meet their tick and every cut is right.
 
 No ECO was tried on rtl2a's database. rtl2a is not a release, so nothing
 is frozen, and a new run builds every stage from the committed RTL with
-the flow that signed rtl2a off. No earlier ECO patch or metal-change script
+the flow that signed rtl2a off, mended during the run as told below. No earlier ECO patch or metal-change script
 exists, so none is carried.
 
 rtl2b ran in a clean clone (``/var/cache/avts/rtl2b``) with ``build/`` a
@@ -35,7 +35,7 @@ How the run went
 ----------------
 
 1. ``make views`` at ``1dd1c3b`` from the empty build, at 19:54. Synthesis
-   gave 44,453 cells and placement 51,140 (no taps). The clock tree
+   gave 44,446 cells (sign-off's count) and placement 51,140 (no taps). The clock tree
    stage read an hclk tree skew of 0.912 ns and a core_clk skew of 0.513
    ns on the placement estimate (rtl2a: 0.450 and 0.417)::
 
