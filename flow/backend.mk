@@ -22,7 +22,7 @@ endef
 
 # A stage that fails late keeps the databases it wrote, so that a crash in
 # its reports doesn't throw away hours of routing.
-.PRECIOUS: $(FLOW)/6_cts.odb $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb $(FLOW)/9_eco.odb $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds
+.PRECIOUS: $(FLOW)/6_cts.odb $(FLOW)/7_grt.odb $(FLOW)/8_drt.odb $(FLOW)/9_eco1.odb $(FLOW)/9_eco.odb $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.gds
 
 # Clock trees
 $(STAMPS)/cts.md5: $(FLOW)/5_dpl.odb FORCE
@@ -46,21 +46,28 @@ route: $(FLOW)/8_drt.odb
 $(STAMPS)/eco.md5: $(FLOW)/8_drt.odb FORCE
 	$(call stamp,$(FLOW)/8_drt.odb $(SDC) flow/extract.tcl flow/eco.tcl $(SRAM_VIEWS),STAGE_THREADS=$(STAGE_THREADS) ROUTE_THREADS=$(ROUTE_THREADS))
 
-# A round that stops on DRT-1231 is run again with the stuck cell listed
-# in 9_eco_unroute.txt, at most four times.
-$(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
-	$(call backend_stage,flow/extract.tcl,8_extract)
-	cp flow/eco.tcl $(FLOW)/scripts/9_eco.tcl
-	rm -f $(FLOW)/9_eco_unroute.txt
+# One ECO round: extract $(1), then repair and reroute it into $(2). A
+# round that stops on DRT-1231 is run again with the stuck cell listed in
+# $(2)_unroute.txt, at most four times.
+define eco_round
+	$(call backend_stage,flow/extract.tcl,$(1)_extract,EXTRACT_IN=$(1))
+	cp flow/eco.tcl $(FLOW)/scripts/$(2).tcl
+	rm -f $(FLOW)/$(2)_unroute.txt
 	for attempt in 1 2 3 4; do \
-	    if $(BACKEND_OPENROAD) -log $(LOGS)/9_eco.log $(FLOW)/scripts/9_eco.tcl > $(LOGS)/9_eco.out 2>&1 \
-	        && ! grep -qE '^(\[ERROR|ERROR|Error)' $(LOGS)/9_eco.log; then exit 0; fi; \
-	    pin=$$(grep -ho 'DRT-1231\] Pin [^ ]* does not have access point' $(LOGS)/9_eco.log $(LOGS)/9_eco.out | head -1 | cut -d' ' -f3); \
-	    if [ -z "$$pin" ]; then tail -5 $(LOGS)/9_eco.out; exit 1; fi; \
-	    echo "ECO attempt $$attempt stopped on $$pin"; \
-	    mv $(LOGS)/9_eco.log $(LOGS)/9_eco_attempt$$attempt.log; \
-	    echo "$${pin%/*}" >> $(FLOW)/9_eco_unroute.txt; \
+	    if ECO_IN=$(1) ECO_OUT=$(2) $(BACKEND_OPENROAD) -log $(LOGS)/$(2).log $(FLOW)/scripts/$(2).tcl > $(LOGS)/$(2).out 2>&1 \
+	        && ! grep -qE '^(\[ERROR|ERROR|Error)' $(LOGS)/$(2).log; then exit 0; fi; \
+	    pin=$$(grep -ho 'DRT-1231\] Pin [^ ]* does not have access point' $(LOGS)/$(2).log $(LOGS)/$(2).out | head -1 | cut -d' ' -f3); \
+	    if [ -z "$$pin" ]; then tail -5 $(LOGS)/$(2).out; exit 1; fi; \
+	    echo "ECO round $(2), attempt $$attempt, stopped on $$pin"; \
+	    mv $(LOGS)/$(2).log $(LOGS)/$(2)_attempt$$attempt.log; \
+	    echo "$${pin%/*}" >> $(FLOW)/$(2)_unroute.txt; \
 	done; exit 1
+endef
+
+# Two rounds: the second sizes on the first one's new wires
+$(FLOW)/9_eco.odb: $(STAMPS)/eco.md5
+	$(call eco_round,8_drt,9_eco1)
+	$(call eco_round,9_eco1,9_eco)
 
 eco: $(FLOW)/9_eco.odb
 

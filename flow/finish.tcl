@@ -301,7 +301,12 @@ foreach sdc [glob [file dirname $::env(AVTS_SDC)]/avts_*.sdc] {
 }
 
 # Parasitics per corner
-# Slow takes the maximum and fast the minimum RC rules of the kit.
+# Slow takes the maximum and fast the minimum RC rules of the kit. Cuts take
+# the kit's resistances, as in flow/extract.tcl, which the technology LEF
+# leaves out. The database and the DEF are written above, without them.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 foreach corner {slow fast} rules {max min} {
     extract_parasitics -ext_model_file $rcx_rules/rules.openrcx.sky130A.$rules.calibre
