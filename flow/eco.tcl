@@ -215,12 +215,13 @@ dict for {name late_name} $rewrite_candidates {
 }
 puts "gates rewritten with inverted inputs: $rewrite_index"
 
-# Setup repair only sizes cells and swaps pins. Rebuffering and cloning build
-# each net's tree from the global routes, and a net that the router finished
-# can lack one (RSZ-0074 on lane2_entries[153] in rtl2a). The 0.1 ns margin
-# covers the gap to sign-off's own extraction: rtl2a's round left +0.048 ns
-# here, and sign-off read -0.006 ns on the same crossing paths.
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -verbose
+# Setup repair only sizes cells and swaps pins. Rebuffering, cloning and
+# buffer removal build each net's tree from the global routes, and a net
+# that the router finished can lack one (RSZ-0074: on lane2_entries[153] in
+# rtl2a, and in rtl2c's second round on u_reader/net4072 by buffer removal).
+# The 0.1 ns margin covers what the round's session can't see: the new wires
+# of moved buffers and rewritten gates, read from the next extraction.
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set count 0
