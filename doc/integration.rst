@@ -12,10 +12,10 @@ from its trial run r11a, which ended ``SIGNOFF PASS`` in the working build.
 Its release run, release11 (``make release`` from an empty build in a clean
 clone), rebuilt every stage report, the netlist and every hand-off view of
 r11a unchanged and signed off at the release bars, so r11a's figures are
-release 1.1's. The RTL mends on main were laid out again as run rtl2b, from
-an empty build in a clean clone. It is not signed off: one setup miss of
-0.013 ns and one antenna net stand open. The committed views and the
-figures of the current design are rtl2b's. route5's figures,
+release 1.1's. The RTL mends on main are laid out as run rtl2c, which
+signed off. It keeps the stages of run rtl2b up to detailed routing, built
+from an empty build in a clean clone, with a new ECO stage. The committed
+views and the figures of the current design are rtl2c's. route5's figures,
 on the earlier and larger outline, are kept beside them for comparison.
 
 Views
@@ -26,7 +26,7 @@ views from the final database under ``build/flow/views``. ``make handoff``
 checks them and copies the abstract, the timing models, the pin order and
 the spare map into ``handoff/``. Sign-off compares the committed copies with
 the ones just built, so they must be renewed whenever the layout changes.
-The committed copies are rtl2b's. Its abstract and pin order equal those of
+The committed copies are rtl2c's. Its abstract and pin order equal those of
 releases 1.0 and 1.1, since the outline and pins did not move, and its
 timing models and spare map differ from release 1.1's by the new logic,
 placement and routing. Release 1.1's copies are those of its commit.
@@ -177,7 +177,7 @@ workload at tt with each SRAM taken at 5 mW. The SRAM power is not
 simulated, so the share is an estimate.
 
 ======================== ================== ================== ================== ==================
-Figure                   route5             route9             r11a               rtl2b
+Figure                   route5             route9             r11a               rtl2c
 ======================== ================== ================== ================== ==================
 Power, tt, workload      105.8 mW           107.9 mW           107.3 mW           107.3 mW
 Block drop, worst rail   0.85% (15.3 mV)    0.84% (15.2 mV)    0.84% (15.2 mV)    0.84% (15.2 mV)
@@ -277,10 +277,10 @@ first synchronizer stage on finish's parasitics at ss and ff, against 6 ns
 per bit and 2 ns between the bits of a bus.
 
 ============================== ========== =============== =============== ===============
-Gray buses at ss               route5     route9          r11a            rtl2b
+Gray buses at ss               route5     route9          r11a            rtl2c
 ============================== ========== =============== =============== ===============
-Slowest bit                    2.023 ns   2.093 ns        1.881 ns        1.828 ns
-Widest spread within a bus     0.458 ns   0.431 ns        0.455 ns        0.408 ns
+Slowest bit                    2.023 ns   2.093 ns        1.881 ns        1.830 ns
+Widest spread within a bus     0.458 ns   0.431 ns        0.455 ns        0.407 ns
 ============================== ========== =============== =============== ===============
 
 The widest spread of release 1.1 is on ``fifo_write_gray``. Its launch

@@ -678,7 +678,7 @@ only a slice of each diamond. The greedy cover below therefore needs more
 groups than the lattice:
 
 ======================================================= ================= =================
-Figure                                                  r11a              rtl2b
+Figure                                                  r11a              rtl2c
 ======================================================= ================= =================
 Registers                                               5,543             5,587
 Groups for the 140 um cover                             96                98
@@ -690,9 +690,10 @@ Farthest register from a group, final database          142.2 um          142.2 
 
 r11a is the trial of release 1.1, whose release run, release11, placed every
 spare where r11a did (its list of placed spares is equal line for line).
-rtl2b is the layout of the current RTL, whose 44 more registers and new
-placement took two more groups. A group's area is about 140 um2, 3.0% of the
-routed standard-cell area in all.
+rtl2c is the layout of the current RTL, and it keeps the placement of run
+rtl2b, whose 44 more registers and new placement took two more groups. A
+group's area is about 140 um2, 3.0% of the routed standard-cell area in
+all.
 
 Placement
 ~~~~~~~~~

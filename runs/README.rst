@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run from route4 to release11 is of the RTL frozen at commit
-``0e34dd1``. rtl2a is of the mended RTL of commit ``391bb9f``, and rtl2b of
-the RTL of commit ``1dd1c3b``, which adds the jitter FIFO mend. Each change
+``0e34dd1``. rtl2a is of the mended RTL of commit ``391bb9f``, and rtl2b and
+rtl2c of the RTL of commit ``1dd1c3b``, which adds the jitter FIFO mend. Each change
 names in its commit the failing test that called for it.
 
 Each row is a run of the flow that decided something. Slack is the worst at
@@ -221,6 +221,17 @@ records below the table give the cause and the fix.
      - 463,745
      - `rtl2b.rst`_
 
+   * - rtl2c
+     - rtl2b's stages to detailed routing, then make views with the ECO stage of 5eef7ce (two rounds, or2 rewrite; first invocation at 1f47640 stopped on RSZ-0074), views 17dd9dc, make signoff at bc81f0a: SIGNOFF PASS
+     - +0.067 (both modes), ss, sign-off
+     - 0
+     - 0.088 (ff, sign-off)
+     - 0
+     - 0 (router and sign-off DRC); 0 antenna nets
+     - 463,731
+     - `rtl2c.rst`_
+
+.. _rtl2c.rst: rtl2c.rst
 .. _rtl2b.rst: rtl2b.rst
 .. _rtl2a.rst: rtl2a.rst
 .. _release11.rst: release11.rst

@@ -24,25 +24,22 @@ the shift mode holds `hresetn` high, and a rise of RUN in the cycle of a
 sample tick cuts the jitter FIFO like any other. Each mend has a bench
 check or own check that fails before it, named in its commit.
 
-Main's layout is run rtl2b, of the RTL at `1dd1c3b`, built in a clean
-clone from an empty `build/` with the flow of `6306257` and signed at
-`a30ee81` (`runs/rtl2b.rst`). It is **not signed off**: sign-off ended
-`SIGNOFF FAIL avts (not signed off): 27 passed; failed: antenna, slack`
-(not applicable: lock, frozen, levels, faults, record). Setup misses by
-0.013 ns at ss on three endpoints of the lane 2 to core crossing bound in
-both modes, and one net breaks the met1 antenna rule at a reader register
-(ratio 479.30 against 400). Both stand in `signoff/pending`. Every own
-check passed. The ECO round of main (`e6ad931`) adds the step that clears
-that antenna net, tried on a copy of rtl2b's ECO database only, so main's
-`make signoff` no longer rebuilds rtl2b exactly; rtl2b rebuilds from
-`a30ee81`. No fix of the setup miss has been tried. rtl2b took three
-invocations of `make views` before the sign-off, because its clock tree and
-ECO round were mended while it ran, and no stage before the clock tree ran
-twice. The clone has no locked limits beside it, so `lock` had nothing to
-compare there; the working checkout and CI compare them (2 of 2). The
-earlier layout of the mended RTL, rtl2a, signed off before this round's
-mend (`runs/rtl2a.rst`). No ECO patch or metal-change script was written
-for releases 1.0 and 1.1, so none is carried.
+Main's layout is run rtl2c, of the RTL at `1dd1c3b`, and it is **signed
+off**: `make signoff` at `bc81f0a` ended `SIGNOFF PASS avts: 29 passed`
+(not applicable: lock, frozen, levels, faults, record), and every own
+check passed (`runs/rtl2c.rst`). rtl2c keeps the stages of run rtl2b up to
+detailed routing, which were built in a clean clone from an empty `build/`
+(`runs/rtl2b.rst`), and redoes the ECO stage of `5eef7ce`: two rounds, each
+on a fresh extraction of its input, in which an or2 behind an inverter on a
+late path becomes a nand2 and a net that diodes don't mend is split by a
+buffer. The stages before the ECO stage were not run again, because the
+content of their inputs had not changed; a single `make signoff` of this
+commit from an empty build has not been run. rtl2b, the same RTL with the
+earlier ECO stage, missed setup by 0.013 ns and had one antenna net; it
+rebuilds from `a30ee81` and is not signed off. The clone has no locked
+limits beside it, so `lock` had nothing to compare there; the working
+checkout and CI compare them (2 of 2). No ECO patch or metal-change script
+was written for releases 1.0 and 1.1, so none is carried.
 
 **Release 1.0** is commit `e3b6948`, and it is signed off. Its run
 (release1) was `make signoff` in a clean clone of that commit with an empty
@@ -82,40 +79,38 @@ ECO round in one attempt. Releases 1.0 and 1.1 carry the RTL frozen at
 failing test that calls for it. Each figure below names the run under
 `runs/` that gave it, and release 1.0's figures are in `runs/release1.rst`.
 
-| Target | Limit | rtl2b (main) | release11 (release 1.1; r11a equal) | From |
+| Target | Limit | rtl2c (main) | release11 (release 1.1; r11a equal) | From |
 |---|---|---|---|---|
 | Eight channels at 192 kHz, frame time | at most 256 core cycles | 256 | 256 | sign-off, bench `workload` |
 | Video latency, elastic-buffer read to east output | fixed, at most 7 cycles | 6 cycles for every word, 56 of 56 cases | 6 cycles, 56 of 56 | `latency` (0 to 4 characters of skew, +/-500 ppm) |
-| Setup, func and shift | not negative at ss, tt and ff | **-0.013 ns (ss, both modes, 3 endpoints: a miss, open)**, +2.836 ns (tt), +4.075 ns (ff) | +0.242 ns (ss, func), +0.262 ns (ss, shift), +2.943 ns (tt), +4.032 ns (ff) | sign-off |
+| Setup, func and shift | not negative at ss, tt and ff | +0.067 ns (ss, both modes), +2.878 ns (tt), +4.030 ns (ff) | +0.242 ns (ss, func), +0.262 ns (ss, shift), +2.943 ns (tt), +4.032 ns (ff) | sign-off |
 | Hold, func and shift | not negative at ss, tt and ff | +0.088 ns (ff, both modes), +0.185 ns (tt), +0.419 ns (ss) | +0.098 ns (ff, both modes), +0.156 ns (tt), +0.347 ns (ss) | sign-off |
-| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.167 ns (ss), hold +0.386 ns (ff) | setup +6.257 ns (ss), hold +0.411 ns (ff) | `lane_input_report` |
-| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.457 ns, 3.245 ns | 0.384 ns, 3.056 ns | `clock_report` (ss, extracted) |
+| Lane inputs (0.5 to 5.4 ns at the pin) | not negative at ss and ff | setup +6.170 ns (ss), hold +0.385 ns (ff) | setup +6.257 ns (ss), hold +0.411 ns (ff) | `lane_input_report` |
+| core_clk tree | skew 0.6 ns, insertion 3.5 ns | 0.462 ns, 3.248 ns | 0.384 ns, 3.056 ns | `clock_report` (ss, extracted) |
 | Lane trees | skew 0.5 ns, insertion 3.0 ns | at most 0.061 ns, 1.483 ns | at most 0.077 ns, 1.492 ns | `clock_report` (ss, extracted) |
-| usb_clk, hclk trees | skew 0.6 ns | 0.185 ns, 0.280 ns | 0.187 ns (moved: `runs/release11.rst`), 0.219 ns | `clock_report` (ss, extracted) |
+| usb_clk, hclk trees | skew 0.6 ns | 0.185 ns, 0.282 ns | 0.187 ns (moved: `runs/release11.rst`), 0.219 ns | `clock_report` (ss, extracted) |
 | Clock slew at register pins | 150 ps at tt | 116.2 ps | 122.8 ps | sign-off |
 | Slew and load | Liberty and 1.5 ns | no miss | no miss | sign-off (`electrical`) |
 | SRAM read-data registers | within 40 um of the dout pin | all 448 within 33.4 um | all 448 within 33.4 um | `check-floorplan` |
-| Gray buses | each bit 6 ns, bits within 2 ns | 1.828 ns (`lane2_wr_gray`), spread 0.408 ns (`count_gray`) | 1.881 ns, spread 0.455 ns (`fifo_write_gray`; why it moved: `runs/release11.rst`) | `gray_bus_report` (ss, extracted) |
+| Gray buses | each bit 6 ns, bits within 2 ns | 1.830 ns (`lane2_wr_gray`), spread 0.407 ns (`count_gray`) | 1.881 ns, spread 0.455 ns (`fifo_write_gray`; why it moved: `runs/release11.rst`) | `gray_bus_report` (ss, extracted) |
 | Spare groups | every register within 150 um, four by each named unit | 100 groups, 1,700 cells; farthest register 142.2 um; 5, 5, 6, 4 and 4 groups by u_ahb, u_lane0 to u_lane2 and u_stamp | 98 groups, 1,666 cells; farthest register 142.2 um; 4, 7, 6, 6 and 4 groups by u_ahb, u_lane0 to u_lane2 and u_stamp | `spare_coverage` |
 | Static IR drop | 2% per rail | 0.84 % (15.2 mV) | 0.84 % (15.2 mV) | sign-off |
 | DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same | sign-off |
-| Antenna rule | no net over its ratio | **1 net: met1 ratio 479.30 against 400 at `u_reader/g_lane[1].read_register[2]` D (a miss, open)** | none | sign-off (`antenna`) |
+| Antenna rule | no net over its ratio | none | none | sign-off (`antenna`) |
 | Outline | 1.5:1, long side east-west, 46%, die at most 5,330,000 um2 | 2,826.24 x 1,884.96 um, 5,327,349 um2, 1.499:1, 46.2% with macros, taps and spares | the same outline, 46.2% with macros, taps and spares | sign-off |
-| Routed standard-cell area | | 463,745 um2 with the spares | 464,136 um2, of it about 13,900 um2 of spares | sign-off |
+| Routed standard-cell area | | 463,731 um2 with the spares | 464,136 um2, of it about 13,900 um2 of spares | sign-off |
 | Power, tt, sign-off workload | | 107.3 mW (61.2 mW of it the SRAMs) | 107.3 mW (61.2 mW of it the SRAMs) | sign-off |
 | Coverage | 90% of lines and branches | 96.5 % lines, 96.4 % branches | 96.4 % lines, 96.2 % branches | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3 % (28 of 30), 95.0 % (19 of 20); the three survivors are proved equivalent at their module's ports (`make mutant-proofs`) | the same | sign-off |
-| Cells | planned about 38,000, limit 76,000 | 44,446 after synthesis, 54,799 routed with the spares | 43,917 after synthesis, 54,557 routed with the spares | sign-off |
+| Cells | planned about 38,000, limit 76,000 | 44,446 after synthesis, 54,803 routed with the spares | 43,917 after synthesis, 54,557 routed with the spares | sign-off |
 
-In rtl2b the worst setup slack, -0.013 ns at ss in both modes, is set by
+In rtl2c the worst setup slack, +0.067 ns at ss in both modes, is set by
 the 6 ns bound on the lane 2 to core crossing, from the elastic-buffer
-entry `u_lane2/g_entry[3].stored[20]` through the reader's lock decision to
-the enable of `u_reader/g_lane[2].read_register[15]`. The worst hold slack
-is +0.088 ns at ff in both modes. Every class is listed in
-`runs/excerpts/rtl2b_worst_paths.txt`. That report passed on the sign-off
-run. Its fault run caught both faults but then failed on its own expected
-line, which took only a non-negative slack; with that pattern mended
-(`001d7e4`) it passes on the same sign-off run.
+entry `u_lane2/g_entry[1].stored[20]` through the reader's lock decision to
+`u_reader/g_lane[2].read_pointer[2]`. The read-enable endpoints that missed
+in rtl2b now follow a nand2 that the ECO stage put in place of an inverter,
+a buffer and an or2. The worst hold slack is +0.088 ns at ff in both modes.
+Every class is listed in `runs/excerpts/rtl2c_worst_paths.txt`.
 
 In release11 (and r11a, its trial, equal), the worst setup slack is +0.242 ns at
 ss in func, set by the 6 ns bound on the core to lane 2 crossing of the
@@ -172,7 +167,7 @@ The project needs, on the PATH or at the usual places:
 | `make place` | Synthesis, floorplan, power grid, scan, global and detailed placement, one database per stage under `build/flow/`. |
 | `make signoff` | The whole flow to GDS and the views, ECO round included, then `signoff run signoff/avts.toml --record` with the project's own checks beside it, and the worst-path excerpt of that sign-off run (`make worst_paths`). From an empty `build/` release 1.0's run took 4 h 49 min (release1), with the own checks after the sign-off run; release 1.1's took 2 h 25 min to the views and 1 h 39 min for the sign-off target, own checks beside the sign-off run (release11). |
 | `make release` | A release run: `make signoff` at the release bars (`signoff run --release`), where an open item fails and the figures must lie within 2% of the committed record `runs/signoff.csv`. Sign-off refuses `--record` in such a run, so the record comes from an earlier `make signoff`. Each release is one such run from an empty `build/`. |
-| `make eco` | The ECO round on the routed database: extraction, slew, load and timing repair, incremental reroute. Finish takes its result (`ECO=0` takes the routed database). |
+| `make eco` | The ECO stage on the routed database, in two rounds (`9_eco1`, then `9_eco`), each on a fresh extraction of its input: slew and load repair, far buffers moved to their drivers, an or2 or and2 behind an inverter on a late path rewritten as a nand2 or nor2, sizing and pin swaps, hold repair, incremental reroute, diode rounds and a split of any net that diodes don't mend. Finish takes its result (`ECO=0` takes the routed database). |
 | `make views` | GDS, netlist, SPEF and SDC from finish, and the LEF abstract, Liberty at ss and ff, the pin order and the spare map under `build/flow/views/`. |
 | `make handoff` | Checks the views (`handoff_check`) and copies the abstract, both Liberty files, the pin order and the spare map into `handoff/`. |
 | `make handoff_reports` | The Gray-bus report on routed parasitics and the video latency report, under `build/handoff/`. |
